@@ -74,16 +74,16 @@ $(GATHER)/5_place.odb: $(GATHER)/4_pdn.odb flow/scripts/place.tcl flow/scripts/s
 	$(GATHER_ENV) STAGE_IN=4_pdn STAGE_OUT=5_place $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(GATHER)/logs/5_place.log
 
 # Partition clock tree, routing and final views
-GATHER_BACK_ENV = $(GATHER_ENV) CORNERS="SS FF" OPEN_TCL=flow/scripts/open.tcl
+GATHER_BACK_ENV = $(GATHER_ENV) CORNERS="SS FF" OPEN_TCL=flow/scripts/open.tcl SDC_SHIFT=flow/sdc/dice_gather_shift.sdc
 GATHER_CELL_GDS = $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 gather-cts: $(GATHER)/6_1_cts.odb
-$(GATHER)/6_1_cts.odb: $(GATHER)/5_place.odb flow/scripts/cts.tcl flow/scripts/balance.tcl flow/sdc/dice_gather_func.sdc flow/sdc/dice_gather.tcl
+$(GATHER)/6_1_cts.odb: $(GATHER)/5_place.odb flow/scripts/cts.tcl flow/scripts/balance.tcl flow/scripts/shift.tcl flow/sdc/dice_gather_func.sdc flow/sdc/dice_gather_shift.sdc flow/sdc/dice_gather.tcl
 	@echo "cts: dice_gather"
 	$(GATHER_BACK_ENV) STAGE_IN=5_place $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(GATHER)/logs/6_1_cts.log
 
 gather-grt: $(GATHER)/6_2_grt.odb
-$(GATHER)/6_2_grt.odb: $(GATHER)/6_1_cts.odb flow/scripts/grt.tcl
+$(GATHER)/6_2_grt.odb: $(GATHER)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/shift.tcl
 	@echo "global route: dice_gather"
 	$(GATHER_BACK_ENV) STAGE_IN=6_1_cts $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(GATHER)/logs/6_2_grt.log
 
@@ -97,7 +97,7 @@ $(GATHER)/6_3_route.spef: $(GATHER)/6_3_route.odb flow/scripts/extract.tcl flow/
 	@echo "extract: dice_gather"
 	$(GATHER_BACK_ENV) STAGE_IN=6_3_route $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(GATHER)/logs/6_3_extract.log
 
-$(GATHER)/6_4_eco.odb: $(GATHER)/6_3_route.odb $(GATHER)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/names.tcl
+$(GATHER)/6_4_eco.odb: $(GATHER)/6_3_route.odb $(GATHER)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/names.tcl flow/sdc/dice_gather_shift.sdc
 	@echo "eco: dice_gather"
 	$(GATHER_BACK_ENV) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_4_eco.log
 
@@ -105,14 +105,9 @@ $(GATHER)/6_4_eco.spef: $(GATHER)/6_4_eco.odb flow/scripts/extract.tcl flow/scri
 	@echo "extract: dice_gather"
 	$(GATHER_BACK_ENV) STAGE_IN=6_4_eco $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(GATHER)/logs/6_4_extract.log
 
-$(GATHER)/6_5_eco.odb: $(GATHER)/6_4_eco.odb $(GATHER)/6_4_eco.spef flow/scripts/eco.tcl flow/scripts/names.tcl flow/sdc/dice_gather_shift.sdc
-	@echo "shift eco: dice_gather"
-	$(GATHER_BACK_ENV) STAGE_IN=6_4_eco STAGE_OUT=6_5_eco SDC_SHIFT=flow/sdc/dice_gather_shift.sdc \
-	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_5_eco.log
-
-$(GATHER)/6_final.odb: $(GATHER)/6_5_eco.odb flow/scripts/finish.tcl flow/scripts/names.tcl
+$(GATHER)/6_final.odb: $(GATHER)/6_4_eco.odb flow/scripts/finish.tcl flow/scripts/names.tcl
 	@echo "final: dice_gather"
-	$(GATHER_BACK_ENV) STAGE_IN=6_5_eco $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(GATHER)/logs/6_final.log
+	$(GATHER_BACK_ENV) STAGE_IN=6_4_eco $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(GATHER)/logs/6_final.log
 
 $(GATHER)/6_final.gds: $(GATHER)/6_final.odb flow/gds/stream.py
 	@echo "gds: dice_gather"

@@ -62,6 +62,8 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 40
 HOLD_MARGIN_PS = 10
+# Fanout limit for repair, so that the scan enable gets a tree of a few levels
+MAX_FANOUT = 24
 HOLD_BUFFER_PERCENT = 40
 CTS_BALANCE_STEP_PS = 12
 

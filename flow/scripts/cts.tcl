@@ -12,10 +12,11 @@ set_wire_rc -clock -layer M5
 
 # Buffer the scan enable and test mode
 # The functional constraints hold both at a constant, so placement repair
-# left them unbuffered with thousands of loads.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# left them unbuffered with thousands of loads. The enable's tree is built
+# and timed under the shift constraints.
+source flow/scripts/shift.tcl
 estimate_parasitics -placement
-repair_design
+repair_shift_tree cts
 detailed_placement
 
 # Build the tree
@@ -50,7 +51,15 @@ report_clock_min_period >> $reports/cts_skew.txt
 puts [format "cts: WNS %.1f ps, hold WNS %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
 write_db $out/6_1_cts_tree.odb
 
-# Repair setup, then hold at both corners
+# Repair setup and hold at both corners in shift, where the scan enable
+# tree and the chain heads are timed, then in func
+enter_shift_mode
+puts [format "cts: shift WNS %.1f ps, hold WNS %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+puts [format "cts: shift WNS %.1f ps, hold WNS %.1f ps after repair" [sta::worst_slack -max] [sta::worst_slack -min]]
+leave_shift_mode
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

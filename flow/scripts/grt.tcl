@@ -24,7 +24,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
-# Repair setup, then hold at both corners
+# Repair slew, setup and hold in shift, where the scan enable tree and the
+# chain heads are timed, then setup and hold in func at both corners
+source flow/scripts/shift.tcl
+estimate_parasitics -global_routing
+enter_shift_mode
+puts [format "grt: shift WNS %.1f ps, hold WNS %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+puts [format "grt: shift WNS %.1f ps, hold WNS %.1f ps after repair" [sta::worst_slack -max] [sta::worst_slack -min]]
+leave_shift_mode
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
