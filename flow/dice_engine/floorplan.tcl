@@ -127,27 +127,11 @@ foreach row_bottom [list 0 [expr {$die_height - $partition_height}]] {
     }
 }
 
-# Hold the TAP and BIST control in the channel south of the spine, over the
-# test channel. The region stays clear of the macros, because global
-# placement diverged on a region that a macro edge cut into.
-set test_left [expr {$partition_width - 40}]
-set test_right [expr {$die_width - $partition_width + 40}]
-set region [odb::dbRegion_create $block test_control]
-odb::dbBox_create $region [ord::microns_to_dbu $test_left] [ord::microns_to_dbu $partition_height] \
-    [ord::microns_to_dbu $test_right] [ord::microns_to_dbu $spine_bottom]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region test_control]
-set members 0
-foreach inst [$block getInsts] {
-    if {[string match {u_tap.*} [$inst getName]] || [string match {u_mbist.*} [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-if {$members == 0} {
-    error "floorplan: no TAP or BIST control instance found"
-}
-puts [format "floorplan: %d TAP and BIST control instances held from x = %.2f to %.2f um" $members $test_left $test_right]
+# The TAP and BIST control are left to global placement, which puts them at
+# the south side of the spine beside the test pins and the partitions' BIST
+# pins. A region that held them there made global placement diverge once the
+# channels between the partitions had soft blockages (GPL-0305), because the
+# placer counted the blockages as fixed area inside the region.
 
 # Drop the rows on the south and north die edges. Only the channels between
 # the partitions keep them, and their edge rail loses its vias and floats.

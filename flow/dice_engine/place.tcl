@@ -7,15 +7,6 @@ set reports $out/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# Release the TAP and BIST control from its region, which global placement
-# has honoured. The legalizer left one of its flops outside the region, and
-# the placement check fails on that.
-set region [$block findRegion test_control]
-foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-}
-odb::dbRegion_destroy $region
-
 # Repair slew, load and setup
 puts "place: repair"
 repair_design

@@ -4,6 +4,41 @@ source flow/dice_engine/open.tcl
 set density $::env(PLACE_DENSITY)
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# Keep the channels between the partitions of a row for wires. At the
+# density target, global placement spread ingress and egress logic into them
+# (2,543 cells in run eplace-5), and global routing overflowed where the south
+# channel meets the spine. Soft blockages keep global placement out and still
+# let repair put buffers on the wires through them. The first 3 um of the
+# south channel stay open for the test ports' buffers.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set south {}
+set north {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dice_gather"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == [$die yMin]} {
+        lappend south $box
+    } else {
+        lappend north $box
+    }
+}
+if {[llength $south] != 2 || [llength $north] != 2} {
+    error "place: expected two partitions in each row"
+}
+foreach row [list $south $north] {
+    lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $row] west east
+    set bottom [$west yMin]
+    if {$bottom == [$die yMin]} {
+        set bottom [expr {$bottom + [ord::microns_to_dbu 3.0]}]
+    }
+    set channel [odb::dbBlockage_create $block [$west xMax] $bottom [$east xMin] [$west yMax]]
+    $channel setSoft
+    puts [format "place: soft blockage %.2f to %.2f um by %.2f to %.2f um" \
+        [ord::dbu_to_microns [$west xMax]] [ord::dbu_to_microns [$east xMin]] \
+        [ord::dbu_to_microns $bottom] [ord::dbu_to_microns [$west yMax]]]
+}
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 
