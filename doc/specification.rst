@@ -805,8 +805,14 @@ are about 70 um apart on the diagonal. Each bump is modelled as a
 
 The partition's straps are on M5, and on M6 outside the bands, with extra
 straps over the bank row, where the virus current concentrates under the
-crossbar routes. Hot spots are cleared with local straps, vias and spread
-clock buffers. The outline and utilization stay.
+crossbar routes. The M5 straps are 0.216 um wide every 2.7 um (every 1.35 um
+over the banks), and each M2 to M5 via stack has at most two cuts, because
+full stacks under straps this wide take a fifth of the M3 tracks. Cells in
+a band draw their current along M5 from the nearest M6 strap, so a VDD and
+VSS pair of M6 straps runs 0.1 um outside each band edge. With 0.12 um M5
+straps every 5.4 um and no pairs at the band edges, the virus vector dropped
+2.65% in the bands (run ``signoff-1``). The grid trials of run ``pdn-1``
+compare the candidates. The outline and utilization stay.
 
 Budgets
 -------

@@ -52,19 +52,62 @@ strap may run. The cells there draw their current along M5 straps of
      - VDD only above each band
      - 1.54
      - 1.86
-   * - flow grid (``4b5c616``, its own placement)
-     - 0.216 um, 1.8 um; 1.35 um
+   * - v8
+     - 0.216 um, 1.8 um, one-cut stacks; 1.35 um
      - yes
-     - 1.63
-     - 1.52
+     - 2.55
+     - 2.20
+   * - v12
+     - 0.216 um, 1.8 um, two-cut stacks; 1.35 um
+     - yes
+     - 1.87
+     - 2.00
+   * - v13, the flow's grid
+     - 0.216 um, 2.7 um, two-cut stacks; 1.35 um
+     - yes
+     - 2.53
+     - 2.48
 
 In trials v1 to v5 the upper pairs lost their VSS strap, because the grid
-puts VSS 0.384 um below VDD and that strap fell inside the band. The flow's
-grid moves the pairs so that both straps stand outside, and the grid stage
-now stops when a band edge has no pair within 1 um. That check failed on the
+puts VSS 0.384 um below VDD and that strap fell inside the band. Later trials
+move the pairs so that both straps stand outside, and the grid stage now
+stops when a band edge has no pair within 1 um. That check failed on the
 first offsets (``pdn: VSS has no M6 strap within 1 um of each edge of the
 band 10.8 to 21.6 um``) before they were corrected.
 
-The chosen grid takes 28% of the M5 tracks over the logic, against 7% before.
-Its effect on routing is judged at the partition's next global route. The
-virus figure comes only from the next sign-off run.
+The first grid taken into the flow was v5 with both pairs (1.6 mV on VDD,
+1.5 mV on VSS on its own placement). Its global route after the clock tree
+did not converge in 50 rounds (GRT-0116), because every M2 to M5 via stack
+under a 0.216 um strap blocks about six M3 tracks, and M3 lost 18% of its
+resources. A global route of three rounds on the placed database compares
+the grids (total overflow, M3 overflow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - M3 resources
+     - Overflow after 3 rounds
+   * - ``signoff-1`` grid
+     - 324,593
+     - 11
+   * - v5
+     - 262,925
+     - 444
+   * - v6 (0.216 um, 2.7 um, full stacks)
+     - 285,562
+     - 232
+   * - v12
+     - 301,376
+     - 132
+   * - v13
+     - 312,845
+     - 38
+
+The worst figures of v8, v12 and v13 sit at two clock gates that drive 257
+and 268 flops without a tree in the placed database. Those cells and their
+neighbours are left out of the figures above, since after the clock tree the
+gates drive one buffer each. The flow takes v13 (commit following
+``4b5c616``). Its global route after the clock tree converged without
+overflow (M3 at 61.8% usage). The virus figure comes only from the next
+sign-off run.

@@ -20,4 +20,4 @@ signoff-2,0531410,dice_engine,sign-off,,,,,,,,SIGNOFF FAIL: only source checks c
 own-1,155b0ff,dice_gather,own checks,,,,,,,,scan shift skew utilization outline SLVT and BIST through the TAP pass; fault tests fail as they must
 eplace-5,54a8079,dice_engine,detailed placement,-1.4,-5.7,not run,1289 (placed; 3 rounds),not run,84755,,PLACE_DENSITY 0.45 at the engine; overflow left in the south test channel
 ects-2,bbc6b1b,dice_engine,clock tree,-43.1,-1610.5,-92.0,not converged (stopped at round 15),not run,,,clock tree on eplace-5; global routing still repairing overflow when stopped
-pdn-1,4b5c616,dice_gather,grid trials,,,,,,,,uniform 0.5 activity estimate on the placed partition; worst drop 12.8 mV with the signoff-1 grid and 1.6 mV with M6 pairs at the band edges and 0.216 um M5 every 1.8 um
+pdn-1,4b5c616,dice_gather,grid trials,,,,,,,,uniform 0.5 activity estimate on the placed partition; worst drop in the bands 12.8 mV with the signoff-1 grid and 2.5 mV with M6 pairs at the band edges and 0.216 um M5 every 2.7 um on two-cut via stacks (v13)

@@ -17,13 +17,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 3 um from the band edges, the virus vector dropped 2.65% in the bands (run
 # signoff-1) against the partition's share of 0.6%. So a pair of M6 straps
 # runs along each band edge, 0.1 um outside it, and the M5 straps are 0.216
-# um wide every 1.8 um. On the placed partition at a uniform activity of 0.5
-# that took the worst drop from 12.8 to 1.9 mV (run pdn-1), with 28% of
-# the M5 tracks taken by the grid. The engine joins the grid at the M6 straps.
+# um wide every 2.7 um. Each M2 to M5 via stack is held to two cuts, because
+# full stacks under straps this wide took a fifth of the M3 tracks and global
+# routing did not converge. On the placed partition at a uniform activity of
+# 0.5 the worst drop in the bands falls from 12.8 to 2.5 mV (run pdn-1). The
+# engine joins the grid at the M6 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # The band edges repeat every third of the height (32.4 um). The grid counts
 # its offsets from 1.32 um and puts each pair's VSS strap 0.384 um below its
@@ -32,7 +34,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 32.4 -offset 9.092
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 32.4 -offset 20.764
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Add the bank grid
