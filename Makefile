@@ -16,7 +16,7 @@ OPENROAD = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RUNTIME) openroad -no_ini
 json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 json_macros = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(1))
 
-.PHONY: ir-maps ir-map-fault gather-image own-checks own-faults scan-shift scan-shift-fault bist-tap bist-tap-fault layout layout-fault skew skew-fault signoff signoff-gather signoff-engine gather-cts gather-grt gather-route gather-final xprop xprop-fault slvt slvt-fault all synth floorplan place libs gather-synth gather-floorplan gather-place engine-synth \
+.PHONY: flat-timing flat-timing-fault ir-maps ir-map-fault gather-image own-checks own-faults scan-shift scan-shift-fault bist-tap bist-tap-fault layout layout-fault skew skew-fault signoff signoff-gather signoff-engine gather-cts gather-grt gather-route gather-final xprop xprop-fault slvt slvt-fault all synth floorplan place libs gather-synth gather-floorplan gather-place engine-synth \
 	test test-gather test-engine mutants mutants-gather mutants-engine ci ci-flow ci-flow-fault early early-gather early-engine model \
 	check-floorplan check-floorplan-fault clean-gather clean-engine
 
@@ -217,8 +217,8 @@ signoff-engine: engine-final
 
 # Own checks on the final netlists and databases
 OWN = $(BUILD)/own-checks
-own-checks: scan-shift bist-tap layout skew
-own-faults: scan-shift-fault bist-tap-fault layout-fault skew-fault
+own-checks: scan-shift bist-tap layout skew flat-timing
+own-faults: scan-shift-fault bist-tap-fault layout-fault skew-fault flat-timing-fault
 
 scan-shift: $(GATHER)/6_final.v $(ENGINE)/6_final.v
 	scripts/scan_shift/run.sh --level dice_gather --netlist $(GATHER)/6_final.v \
@@ -254,6 +254,20 @@ ir-map-fault:
 
 skew-fault: $(GATHER)/5_place.odb $(GATHER)/6_1_cts.odb
 	tests/faults/clock_skew.sh $(GATHER)/5_place.odb $(GATHER)/6_1_cts.odb $(OWN)/skew-fault
+
+# Flat timing through the hierarchy, the two corners side by side
+FLAT = $(OWN)/flat_timing
+FLAT_INPUTS = $(ENGINE)/6_final.v $(ENGINE)/6_final.spef $(GATHER)/6_final.v $(GATHER)/6_final.spef
+FLAT_ENV = ENGINE_NETLIST=$(ENGINE)/6_final.v ENGINE_SPEF=$(ENGINE)/6_final.spef \
+	GATHER_NETLIST=$(GATHER)/6_final.v GATHER_SPEF=$(GATHER)/6_final.spef REPORT=$(FLAT) THREADS=2
+flat-timing: $(LIB_STAMP) $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)
+	@$(FLAT_ENV) CORNER=SS sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/SS.log 2>&1 & slow=$$!; \
+	$(FLAT_ENV) CORNER=FF sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/FF.log 2>&1 & fast=$$!; \
+	status=0; wait $$slow || status=1; wait $$fast || status=1; \
+	grep -h -E "^(flat: (SS|FF) (func|shift|bist) setup|PASS|FAIL)" $(FLAT)/SS.log $(FLAT)/FF.log; exit $$status
+flat-timing-fault: $(FLAT_INPUTS)
+	tests/faults/flat_timing.sh $(FLAT_INPUTS) $(OWN)/flat_timing-fault
 
 # Protocol models, outside CI
 model:
