@@ -79,7 +79,7 @@ $(IR_DIR)/dice_engine/ir.txt: $(ENGINE)/5_place.odb $(IR_DIR)/dice_gather/ir.txt
 # Clock tree, routing and final database
 ENGINE_BACK_ENV = $(ENGINE_STAGE_ENV) CORNERS="SS FF" OPEN_TCL=flow/dice_engine/open.tcl \
 	CTS_MACRO_TCL=flow/dice_engine/macro_clocks.tcl SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
-	SDC_SHIFT=flow/sdc/dice_engine_shift.sdc
+	SDC_SHIFT=flow/sdc/dice_engine_shift.sdc CTS_REGISTER_ROOT=core_clk_regs CTS_PARTITION_VIEW=$(ENGINE_VIEWS)/dice_gather_SS.lib SCAN_RESTITCH=1
 ENGINE_CELL_GDS = $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: engine-cts engine-grt engine-route engine-final
@@ -88,7 +88,7 @@ engine-grt: $(ENGINE)/6_2_grt.odb
 engine-route: $(ENGINE)/6_3_route.odb
 engine-final: $(ENGINE)/6_final.gds
 
-$(ENGINE)/6_1_cts.odb: $(ENGINE)/5_place.odb flow/scripts/cts.tcl flow/scripts/balance.tcl flow/scripts/shift.tcl flow/sdc/dice_engine_shift.sdc flow/dice_engine/macro_clocks.tcl $(ENGINE_OPEN)
+$(ENGINE)/6_1_cts.odb: $(ENGINE)/5_place.odb flow/scripts/cts.tcl flow/scripts/balance.tcl flow/scripts/restitch.tcl flow/scripts/shift.tcl flow/sdc/dice_engine_shift.sdc flow/dice_engine/macro_clocks.tcl $(ENGINE_OPEN)
 	@echo "cts: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=5_place $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(ENGINE)/logs/6_1_cts.log
 

@@ -3,41 +3,45 @@
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks
 # them well before the flops around them. Take their clock pins off the net
 # before the tree is built, then join each to the leaf net of the nearest
-# flop behind buffers only, where the clock arrives as it does at that flop.
+# flop behind buffers only from the same clock root, where the clock arrives
+# as it does at that flop. Without the root check an SRAM joined the TCK tree.
+proc clock_root {net} {
+    if {[info exists ::clock_roots($net)]} {
+        return $::clock_roots($net)
+    }
+    set root $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            set root ""
+        } else {
+            set root [clock_root [[$driver findITerm A] getNet]]
+        }
+    }
+    set ::clock_roots($net) $root
+    return $root
+}
+
 proc detach_macro_clocks {} {
     set ::detached_clocks {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
         set iterm [$inst findITerm clk]
-        set net [$iterm getNet]
-        lappend ::detached_clocks [list $inst $iterm [$net getName]]
+        set root [clock_root [$iterm getNet]]
+        if {$root eq ""} {
+            error "cts: [$inst getName] has a clock behind a cell other than a buffer"
+        }
+        lappend ::detached_clocks [list $inst $iterm [$root getName]]
         $iterm disconnect
     }
     puts "cts: took [llength $::detached_clocks] SRAM clock pins off the tree"
 }
 
-proc ungated_clock_net {net} {
-    if {[info exists ::ungated($net)]} {
-        return $::ungated($net)
-    }
-    set result 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        set name [[$driver getMaster] getName]
-        if {![string match BUF* $name]} {
-            set result 0
-        } else {
-            set result [ungated_clock_net [[$driver findITerm A] getNet]]
-        }
-    }
-    set ::ungated($net) $result
-    return $result
-}
-
 proc attach_macro_clocks {} {
     set block [ord::get_db_block]
+    array unset ::clock_roots
     foreach entry $::detached_clocks {
         lassign $entry inst iterm root_name
         set box [$inst getBBox]
@@ -45,7 +49,7 @@ proc attach_macro_clocks {} {
         set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-        # Find the nearest flop on a leaf net of the tree
+        # Find the nearest flop behind buffers only of the same clock
         set best ""
         set best_distance 1e18
         foreach candidate [$block getInsts] {
@@ -53,7 +57,8 @@ proc attach_macro_clocks {} {
             if {![string match *DFF* $name] && ![string match SDF* $name]} continue
             set clock [$candidate findITerm CLK]
             if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-            if {![ungated_clock_net [$clock getNet]]} continue
+            set root [clock_root [$clock getNet]]
+            if {$root eq "" || [$root getName] ne $root_name} continue
             set location [$candidate getLocation]
             set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
             if {$distance < $best_distance} {
@@ -65,4 +70,57 @@ proc attach_macro_clocks {} {
         puts [format "cts: %s clock joins %s, %.1f um away" [$inst getName] [$best getName] \
             [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     }
+}
+
+# Partition clocks at the root
+# With the partitions on the tree, the tree builder clocks them early by
+# their insertion delay on a macro tree of their own, and the clock gates
+# ride on that tree. The gated and free flops then share only the clock
+# port's buffers, and their arrivals part by up to 130 ps at FF although they
+# meet at SS (run ects-3). So the partitions' clock pins come off the net as
+# well, the tree is built for the engine alone, and each partition is fed
+# from the tree's root by a buffer of its own, whose long wire
+# repair_clock_nets then buffers. The balance step matches the two levels.
+proc detach_partition_clocks {} {
+    set ::detached_partitions {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || ![$iterm isClocked]} continue
+            lappend ::detached_partitions [list $inst $iterm [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+    puts "cts: took [llength $::detached_partitions] partition clock pins off the tree"
+}
+
+proc attach_partition_clocks {buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach entry $::detached_partitions {
+        lassign $entry inst iterm net_name
+        set net [$block findNet $net_name]
+        $iterm connect $net
+        set location {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set box [$term getBBox]
+                set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+            }
+        }
+        if {$location eq {}} {
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+            }
+        }
+        insert_buffer -buffer_cell $buffer -net [get_nets $net_name] \
+            -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -buffer_name partition_clock_root_$index -net_name partition_clock_$index -location $location
+        puts "cts: [$inst getName] clock fed from $net_name by partition_clock_root_$index"
+        incr index
+    }
+    repair_clock_nets -max_wire_length 60
 }

@@ -24,12 +24,14 @@ repair_clock_inverters
 if {[info exists ::env(CTS_MACRO_TCL)]} {
     source $::env(CTS_MACRO_TCL)
     detach_macro_clocks
+    detach_partition_clocks
 }
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 if {[info exists ::env(CTS_MACRO_TCL)]} {
     attach_macro_clocks
+    attach_partition_clocks $::env(CTS_ROOT_BUFFER)
 }
 
 # Read the constraints again with propagated clocks, so that the port
@@ -42,6 +44,18 @@ estimate_parasitics -placement
 detailed_placement
 source flow/scripts/balance.tcl
 balance_clock_gates 6 $::env(CTS_BALANCE_STEP_PS) [lindex $::env(CTS_BUFFERS) 0]
+if {[info exists ::env(CTS_PARTITION_VIEW)]} {
+    set insertion [view_insertion_delay $::env(CTS_PARTITION_VIEW)]
+    delay_register_tree core_clk $::env(CTS_REGISTER_ROOT) $::env(CTS_ROOT_BUFFER) 12
+    balance_clock_leaves core_clk 6 $::env(CTS_BALANCE_STEP_PS) [lindex $::env(CTS_BUFFERS) 0]
+    delay_engine_root core_clk $insertion $::env(CTS_ROOT_BUFFER) $::env(CTS_BALANCE_STEP_PS)
+    delay_partition_clocks core_clk $insertion $::env(CTS_ROOT_BUFFER) $::env(CTS_BALANCE_STEP_PS) 4
+}
+
+# Stitch the chains again in tree order
+if {[info exists ::env(SCAN_RESTITCH)]} {
+    source flow/scripts/restitch.tcl
+}
 
 # Report the tree before repair
 estimate_parasitics -placement
