@@ -79,7 +79,8 @@ $(IR_DIR)/dice_engine/ir.txt: $(ENGINE)/5_place.odb $(IR_DIR)/dice_gather/ir.txt
 # Clock tree, routing and final database
 ENGINE_BACK_ENV = $(ENGINE_STAGE_ENV) CORNERS="SS FF" OPEN_TCL=flow/dice_engine/open.tcl \
 	CTS_MACRO_TCL=flow/dice_engine/macro_clocks.tcl SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
-	SDC_SHIFT=flow/sdc/dice_engine_shift.sdc CTS_REGISTER_ROOT=core_clk_regs CTS_PARTITION_VIEW=$(ENGINE_VIEWS)/dice_gather_SS.lib SCAN_RESTITCH=1
+	SDC_SHIFT=flow/sdc/dice_engine_shift.sdc CTS_REGISTER_ROOT=core_clk_regs CTS_PARTITION_VIEW=$(ENGINE_VIEWS)/dice_gather_SS.lib SCAN_RESTITCH=1 \
+	PRE_GRT_TCL=flow/dice_engine/partition_blockage.tcl
 ENGINE_CELL_GDS = $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: engine-cts engine-grt engine-route engine-final
@@ -92,7 +93,7 @@ $(ENGINE)/6_1_cts.odb: $(ENGINE)/5_place.odb flow/scripts/cts.tcl flow/scripts/b
 	@echo "cts: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=5_place $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(ENGINE)/logs/6_1_cts.log
 
-$(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/shift.tcl
+$(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/shift.tcl flow/dice_engine/partition_blockage.tcl
 	@echo "global route: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=6_1_cts $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(ENGINE)/logs/6_2_grt.log
 

@@ -8,6 +8,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer M5
 
 # Route globally
+if {[info exists ::env(PRE_GRT_TCL)]} {
+    source $::env(PRE_GRT_TCL)
+}
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
     if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
         set_global_routing_layer_adjustment $layer $adjustment
