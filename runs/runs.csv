@@ -21,3 +21,5 @@ own-1,155b0ff,dice_gather,own checks,,,,,,,,scan shift skew utilization outline 
 eplace-5,54a8079,dice_engine,detailed placement,-1.4,-5.7,not run,1289 (placed; 3 rounds),not run,84755,,PLACE_DENSITY 0.45 at the engine; overflow left in the south test channel
 ects-2,bbc6b1b,dice_engine,clock tree,-43.1,-1610.5,-92.0,not converged (stopped at round 15),not run,,,clock tree on eplace-5; global routing still repairing overflow when stopped
 pdn-1,4b5c616,dice_gather,grid trials,,,,,,,,uniform 0.5 activity estimate on the placed partition; worst drop in the bands 12.8 mV with the signoff-1 grid and 2.5 mV with M6 pairs at the band edges and 0.216 um M5 every 2.7 um on two-cut via stacks (v13)
+eplace-6,4932dc3,dice_engine,detailed placement,-26.9,-124.0,not run,770 (placed; 3 rounds); 0 after 50 rounds,not run,84698,,soft blockages over the channels between partitions; TAP and BIST region removed
+ects-3,9de28b8,dice_engine,clock tree,-100.2,-1722.0,1.4,not run,not run,86306,,tree built without the partitions and balanced to them; chains stitched again in tree order; 9994 hold buffers against 23171
