@@ -80,7 +80,7 @@ $(IR_DIR)/dice_engine/ir.txt: $(ENGINE)/5_place.odb $(IR_DIR)/dice_gather/ir.txt
 ENGINE_BACK_ENV = $(ENGINE_STAGE_ENV) CORNERS="SS FF" OPEN_TCL=flow/dice_engine/open.tcl \
 	CTS_MACRO_TCL=flow/dice_engine/macro_clocks.tcl SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
 	SDC_SHIFT=flow/sdc/dice_engine_shift.sdc CTS_REGISTER_ROOT=core_clk_regs CTS_PARTITION_VIEW=$(ENGINE_VIEWS)/dice_gather_SS.lib SCAN_RESTITCH=1 \
-	PRE_GRT_TCL=flow/dice_engine/partition_blockage.tcl
+	PRE_GRT_TCL=flow/dice_engine/partition_blockage.tcl GRT_ALLOW_CONGESTION=15
 ENGINE_CELL_GDS = $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: engine-cts engine-grt engine-route engine-final

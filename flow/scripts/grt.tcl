@@ -17,7 +17,14 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
     }
 }
 pin_access
-global_route -verbose -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt
+set congestion_args [list -congestion_iterations 50]
+if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
+    # Leave the last overflowed tracks to detailed routing. At the engine,
+    # ten rounds left about 20 tracks, one each, at the north channel's
+    # mouth, and 100 rounds did not clear them.
+    set congestion_args [list -congestion_iterations $::env(GRT_ALLOW_CONGESTION) -allow_congestion]
+}
+global_route -verbose {*}$congestion_args -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 puts [format "grt: WNS %.1f ps, hold WNS %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
 
