@@ -16,7 +16,7 @@ OPENROAD = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RUNTIME) openroad -no_ini
 json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 json_macros = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(1))
 
-.PHONY: flat-timing flat-timing-fault ir-maps ir-map-fault gather-image own-checks own-faults scan-shift scan-shift-fault bist-tap bist-tap-fault layout layout-fault skew skew-fault signoff signoff-gather signoff-engine gather-cts gather-grt gather-route gather-final xprop xprop-fault slvt slvt-fault all synth floorplan place libs gather-synth gather-floorplan gather-place engine-synth \
+.PHONY: flat-timing flat-timing-fault ir-maps ir-maps-gather ir-maps-engine ir-map-fault gather-image own-checks own-faults scan-shift scan-shift-fault bist-tap bist-tap-fault layout layout-fault skew skew-fault signoff signoff-gather signoff-engine gather-cts gather-grt gather-route gather-final xprop xprop-fault slvt slvt-fault all synth floorplan place libs gather-synth gather-floorplan gather-place engine-synth \
 	test test-gather test-engine mutants mutants-gather mutants-engine ci ci-flow ci-flow-fault early early-gather early-engine model \
 	check-floorplan check-floorplan-fault clean-gather clean-engine
 
@@ -245,10 +245,15 @@ skew: $(GATHER)/6_final.odb $(ENGINE)/6_final.odb
 	  SKEW_ODB=$(ENGINE)/6_final.odb SKEW_SPEF=$(ENGINE)/6_final.spef SKEW_CORNER=$$corner SKEW_VIEWS=$(ENGINE_VIEWS) openroad -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
 	done; exit $$status
 # IR maps of the virus vector from a whole sign-off run (doc/img/ir)
-ir-maps: $(SIGNOFF_OUT)/dice_gather/ir/VDD.voltage.csv
+ir-maps: ir-maps-gather ir-maps-engine
+ir-maps-gather: $(SIGNOFF_OUT)/dice_gather/ir/VDD.voltage.csv
 	@mkdir -p $(OWN)/ir
 	python3 scripts/ir_map/ir_map.py $(SIGNOFF_OUT)/dice_gather/ir/VDD.voltage.csv $(OWN)/ir/dice_gather_virus_VDD.png
 	python3 scripts/ir_map/ir_map.py --ground $(SIGNOFF_OUT)/dice_gather/ir/VSS.voltage.csv $(OWN)/ir/dice_gather_virus_VSS.png
+ir-maps-engine: $(SIGNOFF_OUT)/dice_engine/ir/VDD.voltage.csv
+	@mkdir -p $(OWN)/ir
+	python3 scripts/ir_map/ir_map.py --step 2 --scale 3 $(SIGNOFF_OUT)/dice_engine/ir/VDD.voltage.csv $(OWN)/ir/dice_engine_virus_VDD.png
+	python3 scripts/ir_map/ir_map.py --step 2 --scale 3 --ground $(SIGNOFF_OUT)/dice_engine/ir/VSS.voltage.csv $(OWN)/ir/dice_engine_virus_VSS.png
 ir-map-fault:
 	tests/faults/ir_map.sh $(OWN)/ir_map-fault
 
