@@ -109,9 +109,12 @@ $(ENGINE)/6_4_eco.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scr
 	@echo "eco: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_4_eco.log
 
-$(ENGINE)/6_final.odb: $(ENGINE)/6_4_eco.odb flow/scripts/finish.tcl flow/scripts/names.tcl
-	@echo "final: dice_engine"
-	$(ENGINE_BACK_ENV) STAGE_IN=6_4_eco $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log
+# The final database comes from the ECO stage, or straight from detailed
+# routing with ENGINE_FINAL_STAGE=6_3_route
+ENGINE_FINAL_STAGE ?= 6_4_eco
+$(ENGINE)/6_final.odb: $(ENGINE)/$(ENGINE_FINAL_STAGE).odb flow/scripts/finish.tcl flow/scripts/names.tcl
+	@echo "final: dice_engine from $(ENGINE_FINAL_STAGE)"
+	$(ENGINE_BACK_ENV) STAGE_IN=$(ENGINE_FINAL_STAGE) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log
 
 $(ENGINE)/6_final.gds: $(ENGINE)/6_final.odb $(GATHER)/6_final.gds flow/gds/stream.py
 	@echo "gds: dice_engine"
