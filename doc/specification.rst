@@ -729,7 +729,8 @@ mapper's buffers, which repair rebuilds after placement, the cells take
 (run ``place-1``). Utilization is 53.9% after the scan swap and 56% after
 placement. The delay-oriented mapping of ``synth-3`` adds 5% of cell area,
 which puts utilization at 55.2% after the scan swap and 63.0% after routing
-in the same outline (run ``own-1``). The outline is fixed at RTL freeze.
+in the same outline (run ``own-1``). The outline is fixed at RTL freeze
+(see RTL freeze below).
 
 Every port is on the spine edge, on M3 and M5. A partition has 573 ports, an
 average pitch of about 0.23 um, against track pitches of 36 nm on M3 and
@@ -757,12 +758,13 @@ Engine
 ~~~~~~
 
 The engine's outline grows with the partition's. Each row holds two
-partitions with a channel of at most 10 um between them, so the engine is at
-most 135.11 + 10 + 135.11 = 280.2 um wide. The spine between the rows is
-about 172 um high, because the hash value macros are 166.6 um tall, and a
-channel separates it from each row, so the engine is about
-97.20 + 10 + 172 + 10 + 97.20 = 386 um high. The outline and the spine's
-figures are open, set by the engine floorplan.
+partitions with a channel of 180 sites (9.72 um) between them, so the engine
+is 2 x 135.108 + 9.72 = 279.94 um wide. The east partitions snap to the
+track grid, which leaves 9.76 um. The spine between the rows is 638 rows
+(172.26 um) high, because the hash value macros are 166.6 um tall and keep
+2.8 um at each end, and a channel of 36 rows (9.72 um) separates it from each
+row, so the engine is 2 x 97.20 + 2 x 9.72 + 172.26 = 386.10 um high. The
+spine runs from 106.92 to 279.18 um.
 
 The spine runs west to east in data-flow order.
 
@@ -787,7 +789,8 @@ TAP and BIST control sit at the south side of the spine, and the test
 signals run through the channel between the south partitions to the south
 edge. The spine's macros take 21,960 um2, and the engine's own logic
 synthesizes to 8,007 um2 of cells before the scan swap (run ``synth-2``).
-The spine's area and utilization are open, set by the engine floorplan. The
+The partitions, SRAMs and taps leave about 29,000 um2 free for the engine's
+cells, of which they need 33% at placement (run ``eplace-6``). The
 engine routes signals up to M7, which also crosses the partitions, and keeps
 the M6 bands clear in the channels. M8 and M9 carry only power.
 
@@ -795,8 +798,7 @@ Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 Supply bumps stand on a 50 um lattice centred on the die. On an outline of
-about 280 x 386 um that gives 5 columns and 7 rows, whose coordinates are
-open until the engine floorplan sets the outline. A bump is VDD where
+of 279.94 x 386.10 um that gives 5 columns and 7 rows. A bump is VDD where
 its lattice indices, counted from the centre, add to an even number and VSS
 elsewhere, which makes 17 VDD and 18 VSS bumps. Because the lattice is
 centred, it maps onto itself under the north row's mirror. Bumps of one rail
@@ -934,6 +936,16 @@ comes nearest to 21,000 cells is chosen. At 64 the partition already has
 depth is 64. The cycle model keeps the plan's nine stages and five-cycle
 slot life. On the RTL, with its four-cycle slot life, the partition
 testbench's ``random`` run measures 6.352 random codes a cycle.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen as of the first full pass through routing.
+The partition outline (135.108 x 97.20 um, 1.39:1, 55.2% utilization after
+the scan swap) and the engine outline (279.936 x 386.10 um) are fixed, with
+the sizes derived under Floorplan. After the freeze, an RTL change needs a
+reason from a report, a review or a failing test, and its commit names that
+reason.
 
 Figures
 -------
