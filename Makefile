@@ -105,9 +105,12 @@ $(GATHER)/6_4_eco.spef: $(GATHER)/6_4_eco.odb flow/scripts/extract.tcl flow/scri
 	@echo "extract: dice_gather"
 	$(GATHER_BACK_ENV) STAGE_IN=6_4_eco $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(GATHER)/logs/6_4_extract.log
 
-$(GATHER)/6_final.odb: $(GATHER)/6_4_eco.odb flow/scripts/finish.tcl flow/scripts/names.tcl
-	@echo "final: dice_gather"
-	$(GATHER_BACK_ENV) STAGE_IN=6_4_eco $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(GATHER)/logs/6_final.log
+# The final database comes from the ECO stage, or straight from detailed
+# routing with GATHER_FINAL_STAGE=6_3_route
+GATHER_FINAL_STAGE ?= 6_4_eco
+$(GATHER)/6_final.odb: $(GATHER)/$(GATHER_FINAL_STAGE).odb flow/scripts/finish.tcl flow/scripts/names.tcl
+	@echo "final: dice_gather from $(GATHER_FINAL_STAGE)"
+	$(GATHER_BACK_ENV) STAGE_IN=$(GATHER_FINAL_STAGE) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(GATHER)/logs/6_final.log
 
 $(GATHER)/6_final.gds: $(GATHER)/6_final.odb flow/gds/stream.py
 	@echo "gds: dice_gather"

@@ -60,10 +60,23 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
+# Legalize again with every cell free if a resized cell still overlaps its
+# locked neighbours, which the partition's ECO found only after an hour of
+# routing (DPL-0033)
+if {[catch {check_placement} message]} {
+    puts "eco: overlaps after the held placement ($message), placing again with every cell free"
+    detailed_placement
+    check_placement
+}
+
 # Drop the wires of every net on a new, resized or moved cell and on its
 # neighbours, whose pins the changed cell can cut off from the router
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {2 * $dbu}]
+set reach_um 2.0
+if {[info exists ::env(ECO_REACH_UM)]} {
+    set reach_um $::env(ECO_REACH_UM)
+}
+set reach [expr {round($reach_um * $dbu)}]
 set buckets [dict create]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
