@@ -25,6 +25,7 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
     set congestion_args [list -congestion_iterations $::env(GRT_ALLOW_CONGESTION) -allow_congestion]
 }
 global_route -verbose {*}$congestion_args -congestion_report_file $reports/grt_congestion.rpt
+set incremental_args [lrange $congestion_args 2 end]
 estimate_parasitics -global_routing
 puts [format "grt: WNS %.1f ps, hold WNS %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -32,7 +33,7 @@ puts [format "grt: WNS %.1f ps, hold WNS %.1f ps before repair" [sta::worst_slac
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/grt_congestion_design.rpt
 
 # Repair slew, setup and hold in shift, where the scan enable tree and the
 # chain heads are timed, then setup and hold in func at both corners
@@ -52,7 +53,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SET
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/grt_congestion_timing.rpt
 global_connect
 check_placement -verbose -report_file_name $reports/grt_legality.txt
 
