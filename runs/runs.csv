@@ -23,3 +23,4 @@ ects-2,bbc6b1b,dice_engine,clock tree,-43.1,-1610.5,-92.0,not converged (stopped
 pdn-1,4b5c616,dice_gather,grid trials,,,,,,,,uniform 0.5 activity estimate on the placed partition; worst drop in the bands 12.8 mV with the signoff-1 grid and 2.5 mV with M6 pairs at the band edges and 0.216 um M5 every 2.7 um on two-cut via stacks (v13)
 eplace-6,4932dc3,dice_engine,detailed placement,-26.9,-124.0,not run,770 (placed; 3 rounds); 0 after 50 rounds,not run,84698,,soft blockages over the channels between partitions; TAP and BIST region removed
 ects-3,9de28b8,dice_engine,clock tree,-100.2,-1722.0,1.4,not run,not run,86306,,tree built without the partitions and balanced to them; chains stitched again in tree order; 9994 hold buffers against 23171
+signoff-3,0d1de18,dice_gather,sign-off,-40.3,,1.7,0,0,5011,,SIGNOFF OPEN: func setup -40.3 ps (no ECO stage) shift setup -25.7 ps; ir 0.714% VDD 0.678% VSS; slew 240 pins at SS and scan_out port buffers; 26 checks passed
