@@ -25,3 +25,4 @@ eplace-6,4932dc3,dice_engine,detailed placement,-26.9,-124.0,not run,770 (placed
 ects-3,9de28b8,dice_engine,clock tree,-100.2,-1722.0,1.4,not run,not run,86306,,tree built without the partitions and balanced to them; chains stitched again in tree order; 9994 hold buffers against 23171
 signoff-3,0d1de18,dice_gather,sign-off,-40.3,,1.7,0,0,5011,,SIGNOFF OPEN: func setup -40.3 ps (no ECO stage) shift setup -25.7 ps; ir 0.714% VDD 0.678% VSS; slew 240 pins at SS and scan_out port buffers; 26 checks passed
 egrt-1,9f13af7,dice_engine,global route,-83.4,-1311.8,10.0,26 (15 rounds; left to detailed routing),not run,,,global route and repair on ects-3; shift setup +36.9 ps
+signoff-4,0d1de18,dice_gather,sign-off,-2.6,,8.3,0,0,5019,,SIGNOFF OPEN: func setup -2.6 ps on 1 endpoint and shift -2.2 ps on 14 after the ECO stage; ir 0.713% VDD 0.670% VSS; slew 187 pins at SS and scan_out port buffers
