@@ -97,17 +97,29 @@ $(GATHER)/6_3_route.spef: $(GATHER)/6_3_route.odb flow/scripts/extract.tcl flow/
 	@echo "extract: dice_gather"
 	$(GATHER_BACK_ENV) STAGE_IN=6_3_route $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(GATHER)/logs/6_3_extract.log
 
+# The reroute reach of the ECO stages, in um around each changed cell
+GATHER_ECO_REACH_UM = 0.5
 $(GATHER)/6_4_eco.odb: $(GATHER)/6_3_route.odb $(GATHER)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/names.tcl flow/sdc/dice_gather_shift.sdc
 	@echo "eco: dice_gather"
-	$(GATHER_BACK_ENV) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_4_eco.log
+	$(GATHER_BACK_ENV) ECO_REACH_UM=$(GATHER_ECO_REACH_UM) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_4_eco.log
 
 $(GATHER)/6_4_eco.spef: $(GATHER)/6_4_eco.odb flow/scripts/extract.tcl flow/scripts/names.tcl
 	@echo "extract: dice_gather"
 	$(GATHER_BACK_ENV) STAGE_IN=6_4_eco $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(GATHER)/logs/6_4_extract.log
 
-# The final database comes from the ECO stage, or straight from detailed
-# routing with GATHER_FINAL_STAGE=6_3_route
-GATHER_FINAL_STAGE ?= 6_4_eco
+# Second ECO stage: buffers on the output ports that scan insertion added,
+# slew repaired by sizing on the extracted wires, then timing again with a
+# setup margin of 5 ps against the gap between the stage's and sign-off's
+# delay calculation (2.6 ps on signoff-4)
+ECO_ELECTRICAL_ENV = ECO_ELECTRICAL=1 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SLEW_ROUNDS=8
+$(GATHER)/6_5_eco.odb: $(GATHER)/6_4_eco.odb $(GATHER)/6_4_eco.spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/names.tcl
+	@echo "electrical eco: dice_gather"
+	$(GATHER_BACK_ENV) $(ECO_ELECTRICAL_ENV) SETUP_MARGIN_PS=5 ECO_REACH_UM=$(GATHER_ECO_REACH_UM) \
+	  STAGE_IN=6_4_eco STAGE_OUT=6_5_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_5_eco.log
+
+# The final database comes from the second ECO stage, or from an earlier
+# stage with GATHER_FINAL_STAGE=6_4_eco or 6_3_route
+GATHER_FINAL_STAGE ?= 6_5_eco
 $(GATHER)/6_final.odb: $(GATHER)/$(GATHER_FINAL_STAGE).odb flow/scripts/finish.tcl flow/scripts/names.tcl
 	@echo "final: dice_gather from $(GATHER_FINAL_STAGE)"
 	$(GATHER_BACK_ENV) STAGE_IN=$(GATHER_FINAL_STAGE) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(GATHER)/logs/6_final.log

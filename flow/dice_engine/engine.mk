@@ -97,17 +97,22 @@ $(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/s
 	@echo "global route: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=6_1_cts $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(ENGINE)/logs/6_2_grt.log
 
+# The engine's last router violations sit in stubborn tiles that the later
+# iterations (4 minutes each) do not clear; the ECO stage reroutes them.
+ENGINE_DRT_END_ITERATION ?= 20
 $(ENGINE)/6_3_route.odb: $(ENGINE)/6_2_grt.odb flow/scripts/drt.tcl
 	@echo "detailed route: dice_engine"
-	$(ENGINE_BACK_ENV) STAGE_IN=6_2_grt $(OPENROAD) flow/scripts/drt.tcl 2>&1 | tee $(ENGINE)/logs/6_3_route.log
+	$(ENGINE_BACK_ENV) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_2_grt $(OPENROAD) flow/scripts/drt.tcl 2>&1 | tee $(ENGINE)/logs/6_3_route.log
 
 $(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/scripts/names.tcl
 	@echo "extract: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=6_3_route $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ENGINE)/logs/6_3_extract.log
 
-$(ENGINE)/6_4_eco.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/names.tcl
+# The engine's one ECO stage takes the electrical round too (the scan_out
+# ports and slew), with the partition's reroute reach
+$(ENGINE)/6_4_eco.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/names.tcl
 	@echo "eco: dice_engine"
-	$(ENGINE_BACK_ENV) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_4_eco.log
+	$(ENGINE_BACK_ENV) $(ECO_ELECTRICAL_ENV) ECO_REACH_UM=$(GATHER_ECO_REACH_UM) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_4_eco.log
 
 # The final database comes from the ECO stage, or straight from detailed
 # routing with ENGINE_FINAL_STAGE=6_3_route

@@ -1,4 +1,5 @@
-# Hold repair on the routed database
+# Timing repair on the routed database, with an electrical round first when
+# ECO_ELECTRICAL is set
 
 set ::clock_tree_built 1
 source $::env(OPEN_TCL)
@@ -24,6 +25,9 @@ foreach inst [$block getInsts] {
 # Repair setup by sizing alone, then hold at both corners. Unchanged cells
 # are held in place, so that only new and resized cells move.
 global_route -start_incremental
+if {[info exists ::env(ECO_ELECTRICAL)] && $::env(ECO_ELECTRICAL)} {
+    source flow/scripts/eco_electrical.tcl
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal
 set held {}
