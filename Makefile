@@ -16,7 +16,7 @@ OPENROAD = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RUNTIME) openroad -no_ini
 json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 json_macros = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(1))
 
-.PHONY: flat-timing flat-timing-fault ir-maps ir-maps-gather ir-maps-engine ir-map-fault gather-image own-checks own-faults scan-shift scan-shift-fault bist-tap bist-tap-fault layout layout-fault skew skew-fault signoff signoff-gather signoff-engine gather-cts gather-grt gather-route gather-final xprop xprop-fault slvt slvt-fault all synth floorplan place libs gather-synth gather-floorplan gather-place engine-synth \
+.PHONY: flat-timing flat-timing-fault ir-maps ir-maps-gather ir-maps-engine ir-map-fault gather-image engine-image own-checks own-faults scan-shift scan-shift-fault bist-tap bist-tap-fault layout layout-fault skew skew-fault signoff signoff-gather signoff-engine gather-cts gather-grt gather-route gather-final xprop xprop-fault slvt slvt-fault all synth floorplan place libs gather-synth gather-floorplan gather-place engine-synth \
 	test test-gather test-engine mutants mutants-gather mutants-engine ci ci-flow ci-flow-fault early early-gather early-engine model \
 	check-floorplan check-floorplan-fault clean-gather clean-engine
 
@@ -114,7 +114,7 @@ $(GATHER)/6_4_eco.spef: $(GATHER)/6_4_eco.odb flow/scripts/extract.tcl flow/scri
 ECO_ELECTRICAL_ENV = ECO_ELECTRICAL=1 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SLEW_ROUNDS=8
 $(GATHER)/6_5_eco.odb: $(GATHER)/6_4_eco.odb $(GATHER)/6_4_eco.spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/names.tcl
 	@echo "electrical eco: dice_gather"
-	$(GATHER_BACK_ENV) $(ECO_ELECTRICAL_ENV) SETUP_MARGIN_PS=5 ECO_REACH_UM=$(GATHER_ECO_REACH_UM) \
+	$(GATHER_BACK_ENV) $(ECO_ELECTRICAL_ENV) SETUP_MARGIN_PS=5 ECO_REACH_UM=$(GATHER_ECO_REACH_UM) GRT_ALLOW_CONGESTION=15 \
 	  STAGE_IN=6_4_eco STAGE_OUT=6_5_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_5_eco.log
 
 # The final database comes from the second ECO stage, or from an earlier
@@ -134,6 +134,10 @@ $(GATHER)/6_final.gds: $(GATHER)/6_final.odb flow/gds/stream.py
 gather-image: $(GATHER)/reports/routed.png
 $(GATHER)/reports/routed.png: $(GATHER)/6_final.gds flow/gds/image.py
 	GDS=$< IMAGE=$@ WIDTH=1400 HEIGHT=1007 $(PYTHON_EXE) flow/gds/image.py
+
+engine-image: $(ENGINE)/reports/routed.png
+$(ENGINE)/reports/routed.png: $(ENGINE)/6_final.gds flow/gds/image.py
+	GDS=$< IMAGE=$@ WIDTH=1000 HEIGHT=1379 $(PYTHON_EXE) flow/gds/image.py
 
 # Engine
 ENGINE_FILES = $(call json_files,design.json)

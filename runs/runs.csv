@@ -26,3 +26,5 @@ ects-3,9de28b8,dice_engine,clock tree,-100.2,-1722.0,1.4,not run,not run,86306,,
 signoff-3,0d1de18,dice_gather,sign-off,-40.3,,1.7,0,0,5011,,SIGNOFF OPEN: func setup -40.3 ps (no ECO stage) shift setup -25.7 ps; ir 0.714% VDD 0.678% VSS; slew 240 pins at SS and scan_out port buffers; 26 checks passed
 egrt-1,9f13af7,dice_engine,global route,-83.4,-1311.8,10.0,26 (15 rounds; left to detailed routing),not run,,,global route and repair on ects-3; shift setup +36.9 ps
 signoff-4,0d1de18,dice_gather,sign-off,-2.6,,8.3,0,0,5019,,SIGNOFF OPEN: func setup -2.6 ps on 1 endpoint and shift -2.2 ps on 14 after the ECO stage; ir 0.713% VDD 0.670% VSS; slew 187 pins at SS and scan_out port buffers
+eco2-1,working tree on d82f615,dice_gather,second ECO (trial),-276.0,,29.9,allowed (15 rounds),0,,,not taken: electrical round cut slew violators 219 to 12 at the stage; incremental route overflow on the top edge became detours on tbl_data inputs; flow final report SS -276.0 ps (signoff-4 database: -6.1)
+eroute-1,d82f615,dice_engine,detailed route,-66.7,,-5.1,,43,,,20 iterations in 2 h 28 min at 8 threads; 19 shorts 18 spacing 6 EOL on M4-M6; final taken from this stage without ECO (flow final report SS setup and FF hold)

@@ -111,12 +111,15 @@ foreach inst $changed {
             }
         }
     }
+    # A neighbour's clock nets keep their wires: a clock root with its
+    # non-default rule could not be routed again in the partition's second
+    # ECO stage (GRT-0232 after GRT-0273)
     foreach cell $near {
         foreach iterm [$cell getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {$cell ne $inst && [$net getSigType] eq "CLOCK"} continue
+            dict set touched [$net getName] $net
         }
     }
 }
@@ -127,7 +130,13 @@ dict for {name net} $touched {
 }
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets rerouted"
 puts [format "eco: WNS %.1f ps, hold WNS %.1f ps after repair, before routing" [sta::worst_slack -max] [sta::worst_slack -min]]
-global_route -end_incremental
+# Overflow left by the incremental route goes to the detailed router when
+# GRT_ALLOW_CONGESTION is set
+if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
+    global_route -end_incremental -congestion_iterations $::env(GRT_ALLOW_CONGESTION) -allow_congestion
+} else {
+    global_route -end_incremental
+}
 
 # Route the dropped nets. Should a pin still lack an access point, drop
 # every signal wire and route the whole block again from fresh guides.
