@@ -117,9 +117,10 @@ $(GATHER)/6_5_eco.odb: $(GATHER)/6_4_eco.odb $(GATHER)/6_4_eco.spef flow/scripts
 	$(GATHER_BACK_ENV) $(ECO_ELECTRICAL_ENV) SETUP_MARGIN_PS=5 ECO_REACH_UM=$(GATHER_ECO_REACH_UM) GRT_ALLOW_CONGESTION=15 \
 	  STAGE_IN=6_4_eco STAGE_OUT=6_5_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_5_eco.log
 
-# The final database comes from the second ECO stage, or from an earlier
-# stage with GATHER_FINAL_STAGE=6_4_eco or 6_3_route
-GATHER_FINAL_STAGE ?= 6_5_eco
+# The final database comes from the first ECO stage (signoff-4). The second
+# stage (GATHER_FINAL_STAGE=6_5_eco) routed clean but detoured the input
+# nets on the top edge (run eco2-1); 6_3_route skips both.
+GATHER_FINAL_STAGE ?= 6_4_eco
 $(GATHER)/6_final.odb: $(GATHER)/$(GATHER_FINAL_STAGE).odb flow/scripts/finish.tcl flow/scripts/names.tcl
 	@echo "final: dice_gather from $(GATHER_FINAL_STAGE)"
 	$(GATHER_BACK_ENV) STAGE_IN=$(GATHER_FINAL_STAGE) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(GATHER)/logs/6_final.log

@@ -114,9 +114,9 @@ $(ENGINE)/6_4_eco.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scr
 	@echo "eco: dice_engine"
 	$(ENGINE_BACK_ENV) $(ECO_ELECTRICAL_ENV) ECO_REACH_UM=$(GATHER_ECO_REACH_UM) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_4_eco.log
 
-# The final database comes from the ECO stage, or straight from detailed
-# routing with ENGINE_FINAL_STAGE=6_3_route
-ENGINE_FINAL_STAGE ?= 6_4_eco
+# The final database comes straight from detailed routing (signoff-5); the
+# ECO stage (ENGINE_FINAL_STAGE=6_4_eco) has not yet run on the engine
+ENGINE_FINAL_STAGE ?= 6_3_route
 $(ENGINE)/6_final.odb: $(ENGINE)/$(ENGINE_FINAL_STAGE).odb flow/scripts/finish.tcl flow/scripts/names.tcl
 	@echo "final: dice_engine from $(ENGINE_FINAL_STAGE)"
 	$(ENGINE_BACK_ENV) STAGE_IN=$(ENGINE_FINAL_STAGE) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log
