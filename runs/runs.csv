@@ -28,3 +28,5 @@ egrt-1,9f13af7,dice_engine,global route,-83.4,-1311.8,10.0,26 (15 rounds; left t
 signoff-4,0d1de18,dice_gather,sign-off,-2.6,,8.3,0,0,5019,,SIGNOFF OPEN: func setup -2.6 ps on 1 endpoint and shift -2.2 ps on 14 after the ECO stage; ir 0.713% VDD 0.670% VSS; slew 187 pins at SS and scan_out port buffers
 eco2-1,working tree on d82f615,dice_gather,second ECO (trial),-276.0,,29.9,allowed (15 rounds),0,,,not taken: electrical round cut slew violators 219 to 12 at the stage; incremental route overflow on the top edge became detours on tbl_data inputs; flow final report SS -276.0 ps (signoff-4 database: -6.1)
 eroute-1,d82f615,dice_engine,detailed route,-66.7,,-5.1,,43,,,20 iterations in 2 h 28 min at 8 threads; 19 shorts 18 spacing 6 EOL on M4-M6; final taken from this stage without ECO (flow final report SS setup and FF hold)
+signoff-5,5ac911e,dice_engine,sign-off,-66.7,,-5.1,,43,11649,,SIGNOFF FAIL: 18 passed; failed crossings macros clocks constrained; open routing ir (2.09%/2.13%) drc lvs slack electrical levels
+own-2,5ac911e,both,own checks,-130.7,,-7.5,,,,,flat timing fails (SS setup -130.7 ps func; -161.2 shift; FF hold -7.5; skew 165.7 ps through the hierarchy); scan shift and BIST pass on final netlists; partition skew 95.8 ps at SS
