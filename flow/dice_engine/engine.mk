@@ -19,7 +19,7 @@ gather-views: $(ENGINE_VIEWS)/dice_gather.lef $(foreach corner,$(VIEW_CORNERS),$
 $(ENGINE_VIEWS)/dice_gather_%.lib: $(GATHER)/6_final.odb flow/dice_engine/gather_views.tcl $(GATHER_SDC)
 	@mkdir -p $(GATHER)/logs
 	@echo "views: dice_gather $*"
-	GATHER_DB=$< SPEF=$(GATHER)/6_final.spef VIEWS=$(ENGINE_VIEWS) CORNER=$* SDC=$(GATHER_SDC) CLOCK_PORTS=core_clk \
+	GATHER_DB=$< SPEF=$(GATHER)/6_final.spef VIEWS=$(ENGINE_VIEWS) CORNER=$* SDC=$(GATHER_SDC) CLOCK_PORTS=core_clk VIEW_FREE_PORTS="test_mode scan_en scan_in[*]" \
 		$(OPENROAD) flow/dice_engine/gather_views.tcl 2>&1 | tee $(GATHER)/logs/views_$*.log
 
 $(ENGINE_VIEWS)/dice_gather.lef: $(ENGINE_VIEWS)/dice_gather_SS.lib

@@ -67,6 +67,14 @@ source $::env(SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# Free the scan ports that the functional constraints hold by case analysis,
+# so that the view keeps the scan arcs (scan_in and scan_en to the flops, the
+# chains' last flops to scan_out) that the engine times in every mode
+if {[info exists ::env(VIEW_FREE_PORTS)]} {
+    unset_case_analysis [get_ports $::env(VIEW_FREE_PORTS)]
+    puts "views: case analysis taken off [llength [get_ports $::env(VIEW_FREE_PORTS)]] ports"
+}
+
 # Read the extracted wires of the routed partition, or estimate them from
 # the placement for a trial view
 source $platform/setRC.tcl
