@@ -43,17 +43,27 @@ source $platform/openRoad/make_tracks.tcl
 
 # Place the partitions, south row R0 and north row mirrored, spine edges facing
 set partitions [instances_of dice_gather 4]
+# place_macro snaps to a 0.144 um grid, rounding up: the east column is
+# taken down to that grid so that it stays inside the die (it lay 36 nm
+# outside in run signoff-5)
+set snap 0.144
+set east [expr {floor(($die_width - $partition_width) / $snap + 1e-6) * $snap}]
 set corners [list \
     [list 0 0 R0] \
-    [list [expr {$die_width - $partition_width}] 0 R0] \
+    [list $east 0 R0] \
     [list 0 [expr {$die_height - $partition_height}] MX] \
-    [list [expr {$die_width - $partition_width}] [expr {$die_height - $partition_height}] MX]]
+    [list $east [expr {$die_height - $partition_height}] MX]]
+set die [$block getDieArea]
 foreach name $partitions corner $corners {
     lassign $corner x y orientation
     place_macro -macro_name $name -location "$x $y" -orientation $orientation
     set box [[$block findInst $name] getBBox]
     puts [format "floorplan: %s at %.3f %.3f um, %s" $name \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $orientation]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "floorplan: $name lies outside the die"
+    }
 }
 
 # Check the channel between the partitions of a row after snapping
