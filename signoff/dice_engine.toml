@@ -89,20 +89,19 @@ scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 TAP reset: it clears every TAP register directly, and with TMS at 1 each register takes its reset value again at the first TCK edge after the release"
 
-# BIST handshake between tck and core_clk. Flattening names each register
-# after the engine-level net that it drives; the routed netlist keeps the
-# register's own name (NAME_reg).
+# BIST handshake between tck and core_clk. The routed netlist, where the
+# crossings are searched, names each register NAME_reg.
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_request_level", "bist_request_level_reg"]
+from = ["bist_request_level_reg"]
 reason = "BIST request level, through dice_sync in dice_mbist"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_done", "bist_done_reg"]
+from = ["bist_done_reg"]
 reason = "BIST done flag, through dice_sync in dice_tap"
 
 [[crossing]]
 scheme = "qualified"
-from = ["bist_fail", "bist_fail[*]_reg"]
+from = ["bist_fail[*]_reg"]
 reason = "fail map, held stable from before done rises and loaded once at the TCK edge at which the synchronised done rises"
