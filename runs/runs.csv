@@ -30,3 +30,5 @@ eco2-1,working tree on d82f615,dice_gather,second ECO (trial),-276.0,,29.9,allow
 eroute-1,d82f615,dice_engine,detailed route,-66.7,,-5.1,,43,,,20 iterations in 2 h 28 min at 8 threads; 19 shorts 18 spacing 6 EOL on M4-M6; final taken from this stage without ECO (flow final report SS setup and FF hold)
 signoff-5,5ac911e,dice_engine,sign-off,-66.7,,-5.1,,43,11649,,SIGNOFF FAIL: 18 passed; failed crossings macros clocks constrained; open routing ir (2.09%/2.13%) drc lvs slack electrical levels
 own-2,5ac911e,both,own checks,-130.7,,-7.5,,,,,flat timing fails (SS setup -130.7 ps func; -161.2 shift; FF hold -7.5; skew 165.7 ps through the hierarchy); scan shift and BIST pass on final netlists; partition skew 95.8 ps at SS
+signoff-6,56500c6,dice_engine,sign-off,-66.7,,-5.1,,43,11649,,SIGNOFF FAIL: 19 passed; failed crossings (synthesis names matched nothing); constrained passes with the views' scan arcs; partitions' scan_out -8.84 ns in func and bist against the 9 ns scan budget
+signoff-7,e722a44,dice_engine,sign-off,-66.7,,-5.1,,43,11649,,SIGNOFF OPEN: 20 passed; open macros routing ir drc lvs slack clocks electrical levels (same database as signoff-5)

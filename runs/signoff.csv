@@ -12,9 +12,9 @@ dice_engine,hold_slack_ns,-0.005097
 dice_engine,max_delays_ns,10.909
 dice_engine,period_ns,0.909
 dice_engine,power_mw,268.137
-dice_engine,setup_slack_ns,-0.066741
+dice_engine,setup_slack_ns,-8.84405
 dice_engine,synth_cells,47986
-dice_engine,timed_endpoints,133216
+dice_engine,timed_endpoints,133348
 dice_engine,wire_length_um,866755
 dice_gather,bench_clustered_codes_per_cycle,8
 dice_gather,bench_latency_cycles,7
