@@ -46,7 +46,7 @@ $(LIB_STAMP):
 GATHER_FILES = $(call json_files,designs/dice_gather.json)
 GATHER_MACROS = $(call json_macros,designs/dice_gather.json)
 GATHER_ENV = DESIGN=dice_gather TOP=dice_gather OUT=$(GATHER) MACROS="$(GATHER_MACROS)" \
-	SDC_FUNC=flow/sdc/dice_gather_func.sdc SCAN_CHAINS=8
+	SDC_FUNC=flow/sdc/dice_gather_func.sdc SCAN_CHAINS=8 PORT_BUFFER_SKIP=core_clk
 
 gather-synth: $(GATHER)/1_synth.v
 $(GATHER)/1_synth.v: $(LIB_STAMP) flow/scripts/synth.tcl designs/dice_gather.json $(wildcard rtl/*.v)
@@ -69,7 +69,7 @@ $(GATHER)/4_pdn.odb: $(GATHER)/3_scan.odb flow/dice_gather/pdn.tcl
 	$(GATHER_ENV) STAGE_IN=3_scan $(OPENROAD) flow/dice_gather/pdn.tcl 2>&1 | tee $(GATHER)/logs/4_pdn.log
 
 gather-place: $(GATHER)/5_place.odb
-$(GATHER)/5_place.odb: $(GATHER)/4_pdn.odb flow/scripts/place.tcl flow/scripts/stitch.tcl flow/sdc/dice_gather_func.sdc flow/sdc/dice_gather.tcl
+$(GATHER)/5_place.odb: $(GATHER)/4_pdn.odb flow/scripts/place.tcl flow/scripts/stitch.tcl flow/scripts/port_buffers.tcl flow/sdc/dice_gather_func.sdc flow/sdc/dice_gather.tcl
 	@echo "place: dice_gather"
 	$(GATHER_ENV) STAGE_IN=4_pdn STAGE_OUT=5_place $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(GATHER)/logs/5_place.log
 
@@ -99,9 +99,12 @@ $(GATHER)/6_3_route.spef: $(GATHER)/6_3_route.odb flow/scripts/extract.tcl flow/
 
 # The reroute reach of the ECO stages, in um around each changed cell
 GATHER_ECO_REACH_UM = 0.5
+# Setup margin of the first ECO stage, against the gap between the stage's
+# and sign-off's delay calculation (2.6 ps on signoff-4)
+GATHER_ECO_SETUP_MARGIN_PS = 5
 $(GATHER)/6_4_eco.odb: $(GATHER)/6_3_route.odb $(GATHER)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/names.tcl flow/sdc/dice_gather_shift.sdc
 	@echo "eco: dice_gather"
-	$(GATHER_BACK_ENV) ECO_REACH_UM=$(GATHER_ECO_REACH_UM) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_4_eco.log
+	$(GATHER_BACK_ENV) SETUP_MARGIN_PS=$(GATHER_ECO_SETUP_MARGIN_PS) ECO_REACH_UM=$(GATHER_ECO_REACH_UM) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_4_eco.log
 
 $(GATHER)/6_4_eco.spef: $(GATHER)/6_4_eco.odb flow/scripts/extract.tcl flow/scripts/names.tcl
 	@echo "extract: dice_gather"
@@ -112,7 +115,7 @@ $(GATHER)/6_4_eco.spef: $(GATHER)/6_4_eco.odb flow/scripts/extract.tcl flow/scri
 # setup margin of 5 ps against the gap between the stage's and sign-off's
 # delay calculation (2.6 ps on signoff-4)
 ECO_ELECTRICAL_ENV = ECO_ELECTRICAL=1 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SLEW_ROUNDS=8
-$(GATHER)/6_5_eco.odb: $(GATHER)/6_4_eco.odb $(GATHER)/6_4_eco.spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/names.tcl
+$(GATHER)/6_5_eco.odb: $(GATHER)/6_4_eco.odb $(GATHER)/6_4_eco.spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/port_buffers.tcl flow/scripts/names.tcl
 	@echo "electrical eco: dice_gather"
 	$(GATHER_BACK_ENV) $(ECO_ELECTRICAL_ENV) SETUP_MARGIN_PS=5 ECO_REACH_UM=$(GATHER_ECO_REACH_UM) GRT_ALLOW_CONGESTION=15 \
 	  STAGE_IN=6_4_eco STAGE_OUT=6_5_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_5_eco.log

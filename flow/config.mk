@@ -56,6 +56,10 @@ PLACE_DENSITY = 0.65
 ENGINE_PLACE_DENSITY = 0.45
 SETUP_MARGIN_PS = 0
 
+# Ports that buffer_ports leaves (scan ports, under case analysis in the
+# functional constraints) get this buffer after stitching
+PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+
 # Clock tree
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -64,6 +68,8 @@ CTS_CLUSTER_DIAMETER = 40
 HOLD_MARGIN_PS = 10
 # Fanout limit for repair, so that the scan enable gets a tree of a few levels
 MAX_FANOUT = 24
+# Slew margin (percent) of the repair that builds the scan enable's tree
+SHIFT_SLEW_MARGIN = 30
 HOLD_BUFFER_PERCENT = 40
 CTS_BALANCE_STEP_PS = 12
 

@@ -434,6 +434,7 @@ module dice_engine (
     wire [3:0]  gather_bist_done_spine;
     wire [31:0] gather_bist_fail_spine;
     wire [3:0]  gather_idle;
+    wire [31:0] gather_scan_out;
 
     dice_pipe_data #(
         .WIDTH(1),
@@ -502,7 +503,7 @@ module dice_engine (
                 .bist_done(gather_bist_done[partition]),
                 .bist_fail(gather_bist_fail[8*partition+7:8*partition]),
                 .scan_in(scan_in[8*partition+13:8*partition+6]),
-                .scan_out(scan_out[8*partition+13:8*partition+6]),
+                .scan_out(gather_scan_out[8*partition+7:8*partition]),
                 .scan_en(scan_en),
                 .test_mode(test_mode)
             );
@@ -569,5 +570,11 @@ module dice_engine (
 
     // Engine scan chains are stitched after synthesis
     assign scan_out[5:0] = 6'd0;
+
+    // The partitions' chains leave through test_mode gates at this level as
+    // well as inside each partition: a partition's timing view cannot show
+    // its own gate, so only this one lets case analysis hold the ports
+    // outside test mode.
+    assign scan_out[37:6] = gather_scan_out & {32{test_mode}};
 
 endmodule

@@ -5,7 +5,7 @@ GATHER ?= $(BUILD)/dice_gather
 ENGINE_VIEWS = $(GATHER)/views
 ENGINE_SDC = flow/sdc/dice_engine_func.sdc
 GATHER_SDC = flow/sdc/dice_gather_func.sdc
-ENGINE_STAGE_ENV = $(ENGINE_ENV) VIEWS=$(ENGINE_VIEWS) SDC_FUNC=$(ENGINE_SDC) SCAN_CHAINS=6 PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
+ENGINE_STAGE_ENV = $(ENGINE_ENV) PORT_BUFFER_SKIP="core_clk tck" VIEWS=$(ENGINE_VIEWS) SDC_FUNC=$(ENGINE_SDC) SCAN_CHAINS=6 PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
 ENGINE_OPEN = flow/dice_engine/open.tcl flow/dice_engine/pins.tcl $(ENGINE_SDC) \
 	$(ENGINE_VIEWS)/dice_gather.lef $(ENGINE_VIEWS)/dice_gather_SS.lib
 VIEW_CORNERS = SS TT FF
@@ -44,7 +44,7 @@ $(ENGINE)/4_pdn.odb: $(ENGINE)/3_scan.odb flow/dice_engine/pdn.tcl $(ENGINE_OPEN
 # Placement and its picture
 engine-place: $(ENGINE)/5_place.odb $(ENGINE)/reports/place.png
 
-$(ENGINE)/5_1_global.odb: $(ENGINE)/4_pdn.odb flow/dice_engine/place_global.tcl flow/scripts/stitch.tcl $(ENGINE_OPEN)
+$(ENGINE)/5_1_global.odb: $(ENGINE)/4_pdn.odb flow/dice_engine/place_global.tcl flow/scripts/stitch.tcl flow/scripts/port_buffers.tcl $(ENGINE_OPEN)
 	@echo "global placement: dice_engine"
 	$(ENGINE_STAGE_ENV) STAGE_IN=4_pdn $(OPENROAD) flow/dice_engine/place_global.tcl 2>&1 | tee $(ENGINE)/logs/5_1_global.log
 
@@ -110,13 +110,13 @@ $(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/
 
 # The engine's one ECO stage takes the electrical round too (the scan_out
 # ports and slew), with the partition's reroute reach
-$(ENGINE)/6_4_eco.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/names.tcl
+$(ENGINE)/6_4_eco.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/port_buffers.tcl flow/scripts/names.tcl
 	@echo "eco: dice_engine"
 	$(ENGINE_BACK_ENV) $(ECO_ELECTRICAL_ENV) ECO_REACH_UM=$(GATHER_ECO_REACH_UM) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_4_eco.log
 
-# The final database comes straight from detailed routing (signoff-5); the
-# ECO stage (ENGINE_FINAL_STAGE=6_4_eco) has not yet run on the engine
-ENGINE_FINAL_STAGE ?= 6_3_route
+# The final database comes from the ECO stage (ENGINE_FINAL_STAGE=6_3_route
+# takes it straight from detailed routing, as signoff-5 did)
+ENGINE_FINAL_STAGE ?= 6_4_eco
 $(ENGINE)/6_final.odb: $(ENGINE)/$(ENGINE_FINAL_STAGE).odb flow/scripts/finish.tcl flow/scripts/names.tcl
 	@echo "final: dice_engine from $(ENGINE_FINAL_STAGE)"
 	$(ENGINE_BACK_ENV) STAGE_IN=$(ENGINE_FINAL_STAGE) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log

@@ -159,7 +159,7 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_
 
 # Place the pins on their sides
 source flow/dice_engine/pins.tcl
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -exclude top:*
+place_pins -hor_layers {M4} -ver_layers {M3 M5} -exclude top:*
 
 report_design_area
 write_db $out/2_floorplan.odb

@@ -44,7 +44,9 @@ proc port_names {patterns} {
     return $names
 }
 
-# Ingress on the west edge, egress on the east edge
+# Ingress on the west edge, egress on the east edge, on M4 only: the grid's
+# M6 straps reach both edges, and pins on M6 were placed across them
+# (shorts to the supplies on eroute-1)
 set_io_pin_constraint -pin_names [port_names {in_*}] -region left:$middle_bottom-$middle_top
 set_io_pin_constraint -pin_names [port_names {out_*}] -region right:$middle_bottom-$middle_top
 

@@ -46,7 +46,7 @@ buffer_ports -inputs -outputs
 puts "place: global placement without pins"
 global_placement -skip_io -density $density
 source flow/dice_engine/pins.tcl
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -exclude top:*
+place_pins -hor_layers {M4} -ver_layers {M3 M5} -exclude top:*
 
 # Place for timing
 # Start from the placement above. A second placement from scratch diverged
@@ -67,6 +67,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set gate [$block findInst "scan_out_gate_$chain"]
     set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
     $gate setLocation [$pin_box xMin] $row_height
+}
+
+# Buffer the ports that the stitching connected or that case analysis hides
+# from buffer_ports
+source flow/scripts/port_buffers.tcl
+set count [buffer_unbuffered_ports $block $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_SKIP)]
+puts "place: $count more ports buffered"
+
+# Give the partitions' scan_en pins a branch of their own beside the port.
+# The engine has 1 ns inside its scan ports in shift and each partition
+# keeps 0.5 ns of it, so the pins cannot hang deep in the tree that the
+# engine's own scan flops get: there scan_en reached partition 3 175 ps late
+# (signoff-7).
+set partition_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dice_gather"} continue
+    lappend partition_pins [get_pins [regsub -all {[][]} [$inst getName] {\\&}]/scan_en]
+}
+if {[llength $partition_pins] != 4} {
+    error "place: [llength $partition_pins] partition scan_en pins, expected 4"
+}
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $partition_pins \
+    -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {$row_height * 2.0 / $dbu}]] \
+    -buffer_name scan_en_partitions_buf -net_name scan_en_partitions
+set branch [$block findNet scan_en_partitions]
+if {$branch eq "NULL" || [llength [$branch getITerms]] != 5} {
+    error "place: the partitions' scan_en branch was not built"
 }
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,48 +1,19 @@
 # Electrical repair on a routed database, sourced by the ECO stage
 #
-# 1. Output ports that meet logic without a buffer get one beside the port.
-#    Scan insertion connects the scan_out ports after the placement stage has
-#    buffered the ports, so the chains' last flops drive them directly.
+# 1. Ports that meet logic without a buffer get one beside the port, as in
+#    placement (port_buffers.tcl), for a database placed without them.
 # 2. Slew is repaired by sizing with the extracted wires of the routed design,
 #    where the estimates of the earlier stages saw the scan enable tree's far
 #    ends under the limit.
 
-set port_buffer $::env(ECO_PORT_BUFFER)
 set dbu [$block getDbUnitsPerMicron]
-set buffered 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    # A port is buffered when its net has a single driver that is a buffer
-    # and no other load
-    set drivers {}
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers $iterm
-        } else {
-            incr loads
-        }
-    }
-    if {[llength $drivers] != 1} continue
-    set master [[[lindex $drivers 0] getInst] getMaster]
-    if {[string match "BUF*" [$master getName]] && $loads == 0} continue
-    if {[[lindex $drivers 0] getInst] eq "NULL"} continue
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    # Keep the buffer inside the core; detailed placement legalizes it
-    set core [$block getCoreArea]
-    set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
-    set y [expr {min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0)}]
-    set name [$bterm getName]
-    set safe [regsub -all {[^A-Za-z0-9_]} $name _]
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
-        -buffer_name eco_port_buf_$safe -net_name eco_port_net_$safe
-    incr buffered
+source flow/scripts/port_buffers.tcl
+set skip {}
+if {[info exists ::env(PORT_BUFFER_SKIP)]} {
+    set skip $::env(PORT_BUFFER_SKIP)
 }
-puts "eco: $buffered output ports buffered"
+set buffered [buffer_unbuffered_ports $block $::env(ECO_PORT_BUFFER) $skip]
+puts "eco: $buffered ports buffered"
 
 # Upsize the drivers of nets with slew violations, a step at a time among
 # the cells of the same function and threshold voltage. Sizing keeps every

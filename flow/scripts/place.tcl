@@ -27,8 +27,14 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 # Stitch the scan chains by location
 source flow/scripts/stitch.tcl
 
-# Buffer the ports
+# Buffer the ports, then those that the stitching connected or that case
+# analysis hides from buffer_ports
 buffer_ports -inputs -outputs
+if {[info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) ne ""} {
+    source flow/scripts/port_buffers.tcl
+    set count [buffer_unbuffered_ports $block $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_SKIP)]
+    puts "place: $count more ports buffered"
+}
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement

@@ -21,7 +21,13 @@ proc leave_shift_mode {} {
 proc repair_shift_tree {stage} {
     set_max_fanout $::env(MAX_FANOUT) [current_design]
     enter_shift_mode
-    repair_design
+    # The routed wires of the tree's far ends read up to a third slower than
+    # the placement estimate (425 ps against the 320 ps limit on signoff-4)
+    set margin 0
+    if {[info exists ::env(SHIFT_SLEW_MARGIN)]} {
+        set margin $::env(SHIFT_SLEW_MARGIN)
+    }
+    repair_design -slew_margin $margin
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
     puts [format "%s: shift WNS %.1f ps, TNS %.1f ps after the enable tree" $stage \
         [sta::worst_slack -max] [sta::total_negative_slack -max]]
