@@ -3,10 +3,18 @@
 ENGINE ?= $(BUILD)/dice_engine
 GATHER ?= $(BUILD)/dice_gather
 ENGINE_VIEWS = $(GATHER)/views
+# Views of the partition with its clock tree, for the engine's floorplan and
+# placement, so that the engine starts while the partition routes. From the
+# clock tree on, the engine reads the routed partition's views, and its
+# partition master is brought up to the routed abstract
+# (partition_master.tcl).
+ENGINE_EARLY_VIEWS = $(GATHER)/views-early
 ENGINE_SDC = flow/sdc/dice_engine_func.sdc
 GATHER_SDC = flow/sdc/dice_gather_func.sdc
-ENGINE_STAGE_ENV = $(ENGINE_ENV) PORT_BUFFER_SKIP="core_clk tck" VIEWS=$(ENGINE_VIEWS) SDC_FUNC=$(ENGINE_SDC) SCAN_CHAINS=6 PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
-ENGINE_OPEN = flow/dice_engine/open.tcl flow/dice_engine/pins.tcl $(ENGINE_SDC) \
+ENGINE_STAGE_ENV = $(ENGINE_ENV) PORT_BUFFER_SKIP="core_clk tck" VIEWS=$(ENGINE_EARLY_VIEWS) SDC_FUNC=$(ENGINE_SDC) SCAN_CHAINS=6 PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
+ENGINE_OPEN_EARLY = flow/dice_engine/open.tcl flow/dice_engine/pins.tcl $(ENGINE_SDC) \
+	$(ENGINE_EARLY_VIEWS)/dice_gather.lef $(ENGINE_EARLY_VIEWS)/dice_gather_SS.lib
+ENGINE_OPEN = flow/dice_engine/open.tcl flow/dice_engine/partition_master.tcl $(ENGINE_SDC) \
 	$(ENGINE_VIEWS)/dice_gather.lef $(ENGINE_VIEWS)/dice_gather_SS.lib
 VIEW_CORNERS = SS TT FF
 IR_DIR = $(BUILD)/engine-flow/ir
@@ -25,10 +33,19 @@ $(ENGINE_VIEWS)/dice_gather_%.lib: $(GATHER)/6_final.odb flow/dice_engine/gather
 $(ENGINE_VIEWS)/dice_gather.lef: $(ENGINE_VIEWS)/dice_gather_SS.lib
 	@test -s $@
 
+$(ENGINE_EARLY_VIEWS)/dice_gather_%.lib: $(GATHER)/6_1_cts.odb flow/dice_engine/gather_views.tcl $(GATHER_SDC)
+	@mkdir -p $(GATHER)/logs
+	@echo "early views: dice_gather $*"
+	GATHER_DB=$< CLOCK_TREE_BUILT=1 VIEWS=$(ENGINE_EARLY_VIEWS) CORNER=$* SDC=$(GATHER_SDC) CLOCK_PORTS=core_clk VIEW_FREE_PORTS="test_mode scan_en scan_in[*]" \
+		$(OPENROAD) flow/dice_engine/gather_views.tcl 2>&1 | tee $(GATHER)/logs/views_early_$*.log
+
+$(ENGINE_EARLY_VIEWS)/dice_gather.lef: $(ENGINE_EARLY_VIEWS)/dice_gather_SS.lib
+	@test -s $@
+
 # Floorplan, scan swap and power grid
 engine-floorplan: $(ENGINE)/2_floorplan.odb
 
-$(ENGINE)/2_floorplan.odb: $(ENGINE)/1_synth.v flow/dice_engine/floorplan.tcl $(ENGINE_OPEN)
+$(ENGINE)/2_floorplan.odb: $(ENGINE)/1_synth.v flow/dice_engine/floorplan.tcl $(ENGINE_OPEN_EARLY)
 	@mkdir -p $(ENGINE)/logs
 	@echo "floorplan: dice_engine"
 	$(ENGINE_STAGE_ENV) $(OPENROAD) flow/dice_engine/floorplan.tcl 2>&1 | tee $(ENGINE)/logs/2_floorplan.log
@@ -37,18 +54,18 @@ $(ENGINE)/3_scan.odb: $(ENGINE)/2_floorplan.odb flow/scripts/scan.tcl
 	@echo "scan: dice_engine"
 	$(ENGINE_STAGE_ENV) STAGE_IN=2_floorplan STAGE_OUT=3_scan $(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(ENGINE)/logs/3_scan.log
 
-$(ENGINE)/4_pdn.odb: $(ENGINE)/3_scan.odb flow/dice_engine/pdn.tcl $(ENGINE_OPEN)
+$(ENGINE)/4_pdn.odb: $(ENGINE)/3_scan.odb flow/dice_engine/pdn.tcl $(ENGINE_OPEN_EARLY)
 	@echo "pdn: dice_engine"
 	$(ENGINE_STAGE_ENV) STAGE_IN=3_scan STAGE_OUT=4_pdn $(OPENROAD) flow/dice_engine/pdn.tcl 2>&1 | tee $(ENGINE)/logs/4_pdn.log
 
 # Placement and its picture
 engine-place: $(ENGINE)/5_place.odb $(ENGINE)/reports/place.png
 
-$(ENGINE)/5_1_global.odb: $(ENGINE)/4_pdn.odb flow/dice_engine/place_global.tcl flow/scripts/stitch.tcl flow/scripts/port_buffers.tcl $(ENGINE_OPEN)
+$(ENGINE)/5_1_global.odb: $(ENGINE)/4_pdn.odb flow/dice_engine/place_global.tcl flow/scripts/stitch.tcl flow/scripts/port_buffers.tcl $(ENGINE_OPEN_EARLY)
 	@echo "global placement: dice_engine"
 	$(ENGINE_STAGE_ENV) STAGE_IN=4_pdn $(OPENROAD) flow/dice_engine/place_global.tcl 2>&1 | tee $(ENGINE)/logs/5_1_global.log
 
-$(ENGINE)/5_place.odb: $(ENGINE)/5_1_global.odb flow/dice_engine/place.tcl $(ENGINE_OPEN)
+$(ENGINE)/5_place.odb: $(ENGINE)/5_1_global.odb flow/dice_engine/place.tcl $(ENGINE_OPEN_EARLY)
 	@echo "repair and detailed placement: dice_engine"
 	$(ENGINE_STAGE_ENV) STAGE_IN=5_1_global $(OPENROAD) flow/dice_engine/place.tcl 2>&1 | tee $(ENGINE)/logs/5_place.log
 
@@ -68,16 +85,16 @@ $(IR_DIR)/dice_gather/ir.txt: $(GATHER)/5_place.odb flow/ir/ir.tcl $(GATHER_SDC)
 		$(OPENROAD) -gui flow/ir/ir.tcl 2>&1 | tee $(@D)/ir.log
 	@test -s $@
 
-$(IR_DIR)/dice_engine/ir.txt: $(ENGINE)/5_place.odb $(IR_DIR)/dice_gather/ir.txt flow/ir/ir.tcl $(ENGINE_OPEN)
+$(IR_DIR)/dice_engine/ir.txt: $(ENGINE)/5_place.odb $(IR_DIR)/dice_gather/ir.txt flow/ir/ir.tcl $(ENGINE_OPEN_EARLY)
 	@mkdir -p $(@D)
 	@echo "ir: dice_engine"
-	LEVEL=dice_engine DB=$< IR=$(@D) SDC=$(ENGINE_SDC) SHARE_PCT=1.8 VIEWS=$(ENGINE_VIEWS) \
+	LEVEL=dice_engine DB=$< IR=$(@D) SDC=$(ENGINE_SDC) SHARE_PCT=1.8 VIEWS=$(ENGINE_EARLY_VIEWS) \
 		PARTITION_IR=$(IR_DIR)/dice_gather/ir.txt \
 		$(OPENROAD) -gui flow/ir/ir.tcl 2>&1 | tee $(@D)/ir.log
 	@test -s $@
 
 # Clock tree, routing and final database
-ENGINE_BACK_ENV = $(ENGINE_STAGE_ENV) CORNERS="SS FF" OPEN_TCL=flow/dice_engine/open.tcl \
+ENGINE_BACK_ENV = $(ENGINE_STAGE_ENV) VIEWS=$(ENGINE_VIEWS) PARTITION_MASTER_SYNC=1 CORNERS="SS FF" OPEN_TCL=flow/dice_engine/open.tcl \
 	CTS_MACRO_TCL=flow/dice_engine/macro_clocks.tcl SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
 	SDC_SHIFT=flow/sdc/dice_engine_shift.sdc CTS_REGISTER_ROOT=core_clk_regs CTS_PARTITION_VIEW=$(ENGINE_VIEWS)/dice_gather_SS.lib SCAN_RESTITCH=1 \
 	PRE_GRT_TCL=flow/dice_engine/partition_blockage.tcl GRT_ALLOW_CONGESTION=15
@@ -93,7 +110,7 @@ $(ENGINE)/6_1_cts.odb: $(ENGINE)/5_place.odb flow/scripts/cts.tcl flow/scripts/b
 	@echo "cts: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=5_place $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(ENGINE)/logs/6_1_cts.log
 
-$(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/shift.tcl flow/dice_engine/partition_blockage.tcl
+$(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/shift.tcl flow/dice_engine/partition_blockage.tcl $(ENGINE_OPEN)
 	@echo "global route: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=6_1_cts $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(ENGINE)/logs/6_2_grt.log
 

@@ -66,9 +66,40 @@ proc attach_macro_clocks {} {
                 set best [$clock getNet]
             }
         }
-        $iterm connect $best
-        puts [format "cts: %s clock joins %s, %.1f um away" [$inst getName] [$best getName] \
-            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        # Feed the SRAM from a twin of the flop's leaf buffer, driven from
+        # the leaf buffer's own input. The SRAM's clock pin (25 fF) weighs as
+        # much as 40 flops, and hung on the leaf net it slowed the flops'
+        # clock edges to 139 ps at TT against 60 (signoff-5).
+        set leaf_buffer ""
+        foreach term [$best getITerms] {
+            if {[$term isOutputSignal]} {
+                set leaf_buffer [$term getInst]
+            }
+        }
+        if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+            $iterm connect $best
+            puts [format "cts: %s clock joins %s, %.1f um away" [$inst getName] [$best getName] \
+                [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+            continue
+        }
+        if {![info exists ::sram_clock_twins]} {
+            set ::sram_clock_twins 0
+        }
+        set index $::sram_clock_twins
+        incr ::sram_clock_twins
+        set twin [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buf_$index]
+        set twin_net [odb::dbNet_create $block sram_clock_$index]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        $iterm connect $twin_net
+        set core [$block getCoreArea]
+        set twin_x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$twin getMaster] getWidth])}]
+        set twin_y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$twin getMaster] getHeight])}]
+        $twin setLocation $twin_x $twin_y
+        $twin setPlacementStatus PLACED
+        puts [format "cts: %s clock fed by sram_clock_buf_%d, a twin of %s, whose leaf is %.1f um away" \
+            [$inst getName] $index [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     }
 }
 

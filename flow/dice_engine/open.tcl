@@ -42,6 +42,10 @@ foreach corner $corners {
 if {[info exists ::env(STAGE_IN)]} {
     puts "open: $out/$::env(STAGE_IN).odb"
     read_db $out/$::env(STAGE_IN).odb
+    if {[info exists ::env(PARTITION_MASTER_SYNC)] && $::env(PARTITION_MASTER_SYNC)} {
+        source flow/dice_engine/partition_master.tcl
+        sync_partition_master dice_gather $::env(TECH_LEF) $views/dice_gather.lef
+    }
 } else {
     puts "open: $out/1_synth.v"
     read_verilog $out/1_synth.v
