@@ -83,7 +83,15 @@ puts "place: $count more ports buffered"
 set partition_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "dice_gather"} continue
-    lappend partition_pins [get_pins [regsub -all {[][]} [$inst getName] {\\&}]/scan_en]
+    # Instance names from the netlist keep their escapes in the database
+    set pin [get_pins -quiet "[$inst getName]/scan_en"]
+    if {$pin eq ""} {
+        set pin [get_pins -quiet "[regsub -all {[][]} [$inst getName] {\\&}]/scan_en"]
+    }
+    if {$pin eq ""} {
+        error "place: no scan_en pin on [$inst getName]"
+    }
+    lappend partition_pins $pin
 }
 if {[llength $partition_pins] != 4} {
     error "place: [llength $partition_pins] partition scan_en pins, expected 4"
