@@ -101,10 +101,18 @@ set dbu [$block getDbUnitsPerMicron]
 insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $partition_pins \
     -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {$row_height * 2.0 / $dbu}]] \
     -buffer_name scan_en_partitions_buf -net_name scan_en_partitions
-set branch [$block findNet scan_en_partitions]
-if {$branch eq "NULL" || [llength [$branch getITerms]] != 5} {
-    error "place: the partitions' scan_en branch was not built"
+# insert_buffer appends a number to the net's name, so the branch is found
+# from the pins
+set branch [get_nets -of_objects [lindex $partition_pins 0]]
+foreach pin $partition_pins {
+    if {[get_full_name [get_nets -of_objects $pin]] ne [get_full_name $branch]} {
+        error "place: [get_full_name $pin] is not on the partitions' scan_en branch"
+    }
 }
+if {[llength [get_pins -of_objects $branch]] != 5} {
+    error "place: the partitions' scan_en branch [get_full_name $branch] has other loads"
+}
+puts "place: the partitions' scan_en pins are on [get_full_name $branch]"
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
