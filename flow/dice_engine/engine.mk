@@ -9,11 +9,17 @@ ENGINE_VIEWS = $(GATHER)/views
 # partition master is brought up to the routed abstract
 # (partition_master.tcl).
 ENGINE_EARLY_VIEWS = $(GATHER)/views-early
+# The engine's tree is built and balanced with the views of the routed
+# partition before its ECO stage, which sizes cells and adds hold buffers but
+# leaves the partition's clock tree as it is.
+ENGINE_CTS_VIEWS = $(GATHER)/views-route
 ENGINE_SDC = flow/sdc/dice_engine_func.sdc
 GATHER_SDC = flow/sdc/dice_gather_func.sdc
 ENGINE_STAGE_ENV = $(ENGINE_ENV) PORT_BUFFER_SKIP="core_clk tck" VIEWS=$(ENGINE_EARLY_VIEWS) SDC_FUNC=$(ENGINE_SDC) SCAN_CHAINS=6 PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
 ENGINE_OPEN_EARLY = flow/dice_engine/open.tcl flow/dice_engine/pins.tcl $(ENGINE_SDC) \
 	$(ENGINE_EARLY_VIEWS)/dice_gather.lef $(ENGINE_EARLY_VIEWS)/dice_gather_SS.lib
+ENGINE_OPEN_CTS = flow/dice_engine/open.tcl flow/dice_engine/partition_master.tcl $(ENGINE_SDC) \
+	$(foreach corner,SS FF,$(ENGINE_CTS_VIEWS)/dice_gather_$(corner).lib) $(ENGINE_CTS_VIEWS)/dice_gather.lef
 ENGINE_OPEN = flow/dice_engine/open.tcl flow/dice_engine/partition_master.tcl $(ENGINE_SDC) \
 	$(ENGINE_VIEWS)/dice_gather.lef $(ENGINE_VIEWS)/dice_gather_SS.lib
 VIEW_CORNERS = SS TT FF
@@ -40,6 +46,15 @@ $(ENGINE_EARLY_VIEWS)/dice_gather_%.lib: $(GATHER)/6_1_cts.odb flow/dice_engine/
 		$(OPENROAD) flow/dice_engine/gather_views.tcl 2>&1 | tee $(GATHER)/logs/views_early_$*.log
 
 $(ENGINE_EARLY_VIEWS)/dice_gather.lef: $(ENGINE_EARLY_VIEWS)/dice_gather_SS.lib
+	@test -s $@
+
+$(ENGINE_CTS_VIEWS)/dice_gather_%.lib: $(GATHER)/6_3_route.odb $(GATHER)/6_3_route.spef flow/dice_engine/gather_views.tcl $(GATHER_SDC)
+	@mkdir -p $(GATHER)/logs
+	@echo "routed views: dice_gather $*"
+	GATHER_DB=$< SPEF=$(GATHER)/6_3_route.spef VIEWS=$(ENGINE_CTS_VIEWS) CORNER=$* SDC=$(GATHER_SDC) CLOCK_PORTS=core_clk VIEW_FREE_PORTS="test_mode scan_en scan_in[*]" \
+		$(OPENROAD) flow/dice_engine/gather_views.tcl 2>&1 | tee $(GATHER)/logs/views_route_$*.log
+
+$(ENGINE_CTS_VIEWS)/dice_gather.lef: $(ENGINE_CTS_VIEWS)/dice_gather_SS.lib
 	@test -s $@
 
 # Floorplan, scan swap and power grid
@@ -106,9 +121,9 @@ engine-grt: $(ENGINE)/6_2_grt.odb
 engine-route: $(ENGINE)/6_3_route.odb
 engine-final: $(ENGINE)/6_final.gds
 
-$(ENGINE)/6_1_cts.odb: $(ENGINE)/5_place.odb flow/scripts/cts.tcl flow/scripts/balance.tcl flow/scripts/restitch.tcl flow/scripts/shift.tcl flow/sdc/dice_engine_shift.sdc flow/dice_engine/macro_clocks.tcl $(ENGINE_OPEN)
+$(ENGINE)/6_1_cts.odb: $(ENGINE)/5_place.odb flow/scripts/cts.tcl flow/scripts/balance.tcl flow/scripts/restitch.tcl flow/scripts/shift.tcl flow/sdc/dice_engine_shift.sdc flow/dice_engine/macro_clocks.tcl $(ENGINE_OPEN_CTS)
 	@echo "cts: dice_engine"
-	$(ENGINE_BACK_ENV) STAGE_IN=5_place $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(ENGINE)/logs/6_1_cts.log
+	$(ENGINE_BACK_ENV) VIEWS=$(ENGINE_CTS_VIEWS) CTS_PARTITION_VIEW=$(ENGINE_CTS_VIEWS)/dice_gather_SS.lib STAGE_IN=5_place $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(ENGINE)/logs/6_1_cts.log
 
 $(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/shift.tcl flow/dice_engine/partition_blockage.tcl $(ENGINE_OPEN)
 	@echo "global route: dice_engine"
