@@ -49,7 +49,7 @@ GATHER_ENV = DESIGN=dice_gather TOP=dice_gather OUT=$(GATHER) MACROS="$(GATHER_M
 	SDC_FUNC=flow/sdc/dice_gather_func.sdc SCAN_CHAINS=8 PORT_BUFFER_SKIP=core_clk
 
 gather-synth: $(GATHER)/1_synth.v
-$(GATHER)/1_synth.v: $(LIB_STAMP) flow/scripts/synth.tcl designs/dice_gather.json $(wildcard rtl/*.v)
+$(GATHER)/1_synth.v: $(LIB_STAMP) flow/scripts/synth.tcl designs/dice_gather.json $(GATHER_FILES)
 	@mkdir -p $(GATHER)/reports $(GATHER)/logs
 	@echo "synth: dice_gather"
 	$(GATHER_ENV) FILES="$(GATHER_FILES)" yosys -l $(GATHER)/logs/1_synth.log -c flow/scripts/synth.tcl > /dev/null || (tail -20 $(GATHER)/logs/1_synth.log; false)
@@ -150,7 +150,7 @@ ENGINE_ENV = DESIGN=dice_engine TOP=dice_engine OUT=$(ENGINE) MACROS="$(filter-o
 	HARDENED=dice_gather
 
 engine-synth: $(ENGINE)/1_synth.v
-$(ENGINE)/1_synth.v: $(LIB_STAMP) flow/scripts/synth.tcl design.json $(wildcard rtl/*.v)
+$(ENGINE)/1_synth.v: $(LIB_STAMP) flow/scripts/synth.tcl design.json $(ENGINE_FILES)
 	@mkdir -p $(ENGINE)/reports $(ENGINE)/logs
 	@echo "synth: dice_engine"
 	$(ENGINE_ENV) FILES="$(ENGINE_FILES)" yosys -l $(ENGINE)/logs/1_synth.log -c flow/scripts/synth.tcl > /dev/null || (tail -20 $(ENGINE)/logs/1_synth.log; false)

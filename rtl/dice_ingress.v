@@ -83,7 +83,8 @@ module dice_ingress (
     reg         next_pages;
     reg         next_status;
     reg [4:0]   next_tail;
-    reg [13:0]  next_entries;
+    reg [13:0]  next_size_left;
+    reg [13:0]  next_table_left;
     reg [12:0]  next_dropped;
     reg         current_valid;
     reg         current_parity;
@@ -158,11 +159,16 @@ module dice_ingress (
     assign config_program[272] = head_data[320];
     assign config_program[288:273] = head_data[351:336];
 
-    // Page position within the open dictionary
+    // Page position within the open dictionary. The entries left to the
+    // dictionary's size and to the table's 4,096 are kept in registers, so
+    // that a page's split into fed and dropped entries starts from a register
+    // and not from a subtraction of the entries taken so far.
     wire [13:0] size_limit = {1'b0, next_size};
     wire [13:0] table_limit = (next_size > 13'd4096) ? 14'd4096 : size_limit;
-    wire [13:0] size_left = size_limit - next_entries;
-    wire [13:0] table_left = (table_limit > next_entries) ? table_limit - next_entries : 14'd0;
+    wire [13:0] config_limit = {1'b0, config_size};
+    wire [13:0] config_table_limit = (config_size > 13'd4096) ? 14'd4096 : config_limit;
+    wire [13:0] size_left = next_size_left;
+    wire [13:0] table_left = next_table_left;
     wire [4:0]  page_entries = (size_left > 14'd16) ? 5'd16 : size_left[4:0];
     wire [4:0]  feed_entries = (table_left > 14'd16) ? 5'd16 : table_left[4:0];
     wire [4:0]  drop_entries = page_entries - feed_entries;
@@ -289,11 +295,25 @@ module dice_ingress (
 
     always @(posedge clk) begin
         if (unit_rst || config_take) begin
-            next_entries <= 14'd0;
             next_dropped <= 13'd0;
         end else if (page_accept) begin
-            next_entries <= next_entries + {9'd0, page_entries};
             next_dropped <= next_dropped + {8'd0, drop_entries};
+        end
+    end
+
+    // Entries left: the whole size when a dictionary opens or the unit
+    // resets, less each accepted page's entries, the table's share floored
+    // at zero
+    always @(posedge clk) begin
+        if (config_take) begin
+            next_size_left <= config_limit;
+            next_table_left <= config_table_limit;
+        end else if (unit_rst) begin
+            next_size_left <= size_limit;
+            next_table_left <= table_limit;
+        end else if (page_accept) begin
+            next_size_left <= next_size_left - {9'd0, page_entries};
+            next_table_left <= (next_table_left > {9'd0, page_entries}) ? next_table_left - {9'd0, page_entries} : 14'd0;
         end
     end
 
