@@ -144,7 +144,7 @@ $(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/
 # ports and slew), with the partition's reroute reach
 $(ENGINE)/6_4_eco.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/port_buffers.tcl flow/scripts/names.tcl
 	@echo "eco: dice_engine"
-	$(ENGINE_BACK_ENV) $(ECO_ELECTRICAL_ENV) ECO_REACH_UM=$(GATHER_ECO_REACH_UM) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_4_eco.log
+	$(ENGINE_BACK_ENV) $(ECO_ELECTRICAL_ENV) ECO_NO_FULL_REROUTE=1 ECO_REACH_UM=$(GATHER_ECO_REACH_UM) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_4_eco.log
 
 # The final database comes from the ECO stage (ENGINE_FINAL_STAGE=6_3_route
 # takes it straight from detailed routing, as signoff-5 did)

@@ -141,6 +141,10 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
 # Route the dropped nets. Should a pin still lack an access point, drop
 # every signal wire and route the whole block again from fresh guides.
 if {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_violations.rpt -verbose 1} message]} {
+    # A full reroute of the engine takes hours: there the stage stops instead
+    if {[info exists ::env(ECO_NO_FULL_REROUTE)] && $::env(ECO_NO_FULL_REROUTE)} {
+        error "eco: detailed routing stopped ($message)"
+    }
     puts "eco: detailed routing stopped ($message), routing every net again"
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
