@@ -130,8 +130,10 @@ $(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/s
 	$(ENGINE_BACK_ENV) STAGE_IN=6_1_cts $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(ENGINE)/logs/6_2_grt.log
 
 # The engine's last router violations sit in stubborn tiles that the later
-# iterations (4 minutes each) do not clear; the ECO stage reroutes them.
-ENGINE_DRT_END_ITERATION ?= 20
+# iterations (2 to 4 minutes each) do not clear: from the fifth to the
+# twentieth they fell from 54 to 43 (eroute-1). The ECO stage routes again
+# around them.
+ENGINE_DRT_END_ITERATION ?= 12
 $(ENGINE)/6_3_route.odb: $(ENGINE)/6_2_grt.odb flow/scripts/drt.tcl
 	@echo "detailed route: dice_engine"
 	$(ENGINE_BACK_ENV) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_2_grt $(OPENROAD) flow/scripts/drt.tcl 2>&1 | tee $(ENGINE)/logs/6_3_route.log
