@@ -3,21 +3,20 @@
 ENGINE ?= $(BUILD)/dice_engine
 GATHER ?= $(BUILD)/dice_gather
 ENGINE_VIEWS = $(GATHER)/views
-# Views of the partition with its clock tree, for the engine's floorplan and
-# placement, so that the engine starts while the partition routes. From the
-# clock tree on, the engine reads the routed partition's views, and its
-# partition master is brought up to the routed abstract
-# (partition_master.tcl).
-ENGINE_EARLY_VIEWS = $(GATHER)/views-early
-# The engine's tree is built and balanced with the views of the routed
-# partition before its ECO stage, which sizes cells and adds hold buffers but
-# leaves the partition's clock tree as it is.
+# The engine is placed, and its tree built and balanced, with the views of
+# the routed partition before its ECO stage, which sizes cells and adds hold
+# buffers but leaves the partition's tree and the layers that it occupies as
+# they are. From global routing on, the engine reads the final views, and
+# partition_master.tcl checks that its partition master equals the final
+# abstract. (An abstract of the placed partition blocks the same layers but
+# over a smaller box, so a master placed with it cannot be brought to the
+# routed one.)
 ENGINE_CTS_VIEWS = $(GATHER)/views-route
 ENGINE_SDC = flow/sdc/dice_engine_func.sdc
 GATHER_SDC = flow/sdc/dice_gather_func.sdc
-ENGINE_STAGE_ENV = $(ENGINE_ENV) PORT_BUFFER_SKIP="core_clk tck" VIEWS=$(ENGINE_EARLY_VIEWS) SDC_FUNC=$(ENGINE_SDC) SCAN_CHAINS=6 PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
+ENGINE_STAGE_ENV = $(ENGINE_ENV) PORT_BUFFER_SKIP="core_clk tck" VIEWS=$(ENGINE_CTS_VIEWS) SDC_FUNC=$(ENGINE_SDC) SCAN_CHAINS=6 PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
 ENGINE_OPEN_EARLY = flow/dice_engine/open.tcl flow/dice_engine/pins.tcl $(ENGINE_SDC) \
-	$(ENGINE_EARLY_VIEWS)/dice_gather.lef $(ENGINE_EARLY_VIEWS)/dice_gather_SS.lib
+	$(ENGINE_CTS_VIEWS)/dice_gather.lef $(ENGINE_CTS_VIEWS)/dice_gather_SS.lib
 ENGINE_OPEN_CTS = flow/dice_engine/open.tcl flow/dice_engine/partition_master.tcl $(ENGINE_SDC) \
 	$(foreach corner,SS FF,$(ENGINE_CTS_VIEWS)/dice_gather_$(corner).lib) $(ENGINE_CTS_VIEWS)/dice_gather.lef
 ENGINE_OPEN = flow/dice_engine/open.tcl flow/dice_engine/partition_master.tcl $(ENGINE_SDC) \
@@ -37,15 +36,6 @@ $(ENGINE_VIEWS)/dice_gather_%.lib: $(GATHER)/6_final.odb flow/dice_engine/gather
 		$(OPENROAD) flow/dice_engine/gather_views.tcl 2>&1 | tee $(GATHER)/logs/views_$*.log
 
 $(ENGINE_VIEWS)/dice_gather.lef: $(ENGINE_VIEWS)/dice_gather_SS.lib
-	@test -s $@
-
-$(ENGINE_EARLY_VIEWS)/dice_gather_%.lib: $(GATHER)/6_1_cts.odb flow/dice_engine/gather_views.tcl $(GATHER_SDC)
-	@mkdir -p $(GATHER)/logs
-	@echo "early views: dice_gather $*"
-	GATHER_DB=$< CLOCK_TREE_BUILT=1 VIEWS=$(ENGINE_EARLY_VIEWS) CORNER=$* SDC=$(GATHER_SDC) CLOCK_PORTS=core_clk VIEW_FREE_PORTS="test_mode scan_en scan_in[*]" \
-		$(OPENROAD) flow/dice_engine/gather_views.tcl 2>&1 | tee $(GATHER)/logs/views_early_$*.log
-
-$(ENGINE_EARLY_VIEWS)/dice_gather.lef: $(ENGINE_EARLY_VIEWS)/dice_gather_SS.lib
 	@test -s $@
 
 $(ENGINE_CTS_VIEWS)/dice_gather_%.lib: $(GATHER)/6_3_route.odb $(GATHER)/6_3_route.spef flow/dice_engine/gather_views.tcl $(GATHER_SDC)
@@ -103,7 +93,7 @@ $(IR_DIR)/dice_gather/ir.txt: $(GATHER)/5_place.odb flow/ir/ir.tcl $(GATHER_SDC)
 $(IR_DIR)/dice_engine/ir.txt: $(ENGINE)/5_place.odb $(IR_DIR)/dice_gather/ir.txt flow/ir/ir.tcl $(ENGINE_OPEN_EARLY)
 	@mkdir -p $(@D)
 	@echo "ir: dice_engine"
-	LEVEL=dice_engine DB=$< IR=$(@D) SDC=$(ENGINE_SDC) SHARE_PCT=1.8 VIEWS=$(ENGINE_EARLY_VIEWS) \
+	LEVEL=dice_engine DB=$< IR=$(@D) SDC=$(ENGINE_SDC) SHARE_PCT=1.8 VIEWS=$(ENGINE_CTS_VIEWS) \
 		PARTITION_IR=$(IR_DIR)/dice_gather/ir.txt \
 		$(OPENROAD) -gui flow/ir/ir.tcl 2>&1 | tee $(@D)/ir.log
 	@test -s $@

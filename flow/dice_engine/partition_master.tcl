@@ -1,13 +1,13 @@
-# Bring the engine's partition master up to the routed partition's abstract
+# Check the engine's partition master against the partition's final abstract
 #
-# The engine is floorplanned and placed with the abstract of the placed
-# partition (views-early), whose outline and pins the partition's floorplan
-# fixes. The abstract blocks each layer that the partition uses whole
-# (write_abstract_lef -bloat_occupied_layers), so the routed partition's
-# abstract can only add layers that routing first occupied. From the clock
-# tree on, this adds the routed abstract's obstructions to the master and
-# stops unless the master then equals that abstract: same size, same pins,
-# same obstructions.
+# The engine is floorplanned and placed with the abstract of the routed
+# partition before its ECO stage (views-route), whose outline and pins the
+# partition's floorplan fixes, and whose occupied layers the ECO stage does
+# not change. From global routing on, this adds any obstruction of the final
+# abstract that the master lacks and stops unless the master then equals
+# that abstract: same size, same pins, same obstructions. Obstructions
+# cannot be taken off a master, so a master with one that the final
+# abstract lacks stops the flow.
 
 proc partition_master_shapes {master} {
     set shapes {}
