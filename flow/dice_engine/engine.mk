@@ -3,11 +3,11 @@
 ENGINE ?= $(BUILD)/dice_engine
 GATHER ?= $(BUILD)/dice_gather
 ENGINE_VIEWS = $(GATHER)/views
-# The engine is placed, and its tree built and balanced, with the views of
-# the routed partition before its ECO stage, which sizes cells and adds hold
-# buffers but leaves the partition's tree and the layers that it occupies as
-# they are. From global routing on, the engine reads the final views, and
-# partition_master.tcl checks that its partition master equals the final
+# The engine is placed and routed, and its tree built and balanced, with the
+# views of the routed partition before its ECO stage, which sizes cells and
+# adds hold buffers but leaves the partition's tree and the layers that it
+# occupies as they are. From extraction on, the engine reads the final views,
+# and partition_master.tcl checks that its partition master equals the final
 # abstract. (An abstract of the placed partition blocks the same layers but
 # over a smaller box, so a master placed with it cannot be brought to the
 # routed one.)
@@ -115,9 +115,9 @@ $(ENGINE)/6_1_cts.odb: $(ENGINE)/5_place.odb flow/scripts/cts.tcl flow/scripts/b
 	@echo "cts: dice_engine"
 	$(ENGINE_BACK_ENV) VIEWS=$(ENGINE_CTS_VIEWS) CTS_PARTITION_VIEW=$(ENGINE_CTS_VIEWS)/dice_gather_SS.lib STAGE_IN=5_place $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(ENGINE)/logs/6_1_cts.log
 
-$(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/shift.tcl flow/dice_engine/partition_blockage.tcl $(ENGINE_OPEN)
+$(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/shift.tcl flow/dice_engine/partition_blockage.tcl $(ENGINE_OPEN_CTS)
 	@echo "global route: dice_engine"
-	$(ENGINE_BACK_ENV) STAGE_IN=6_1_cts $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(ENGINE)/logs/6_2_grt.log
+	$(ENGINE_BACK_ENV) VIEWS=$(ENGINE_CTS_VIEWS) STAGE_IN=6_1_cts $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(ENGINE)/logs/6_2_grt.log
 
 # The engine's last router violations sit in stubborn tiles that the later
 # iterations (2 to 4 minutes each) do not clear: from the fifth to the
@@ -126,9 +126,9 @@ $(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/s
 ENGINE_DRT_END_ITERATION ?= 12
 $(ENGINE)/6_3_route.odb: $(ENGINE)/6_2_grt.odb flow/scripts/drt.tcl
 	@echo "detailed route: dice_engine"
-	$(ENGINE_BACK_ENV) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_2_grt $(OPENROAD) flow/scripts/drt.tcl 2>&1 | tee $(ENGINE)/logs/6_3_route.log
+	$(ENGINE_BACK_ENV) VIEWS=$(ENGINE_CTS_VIEWS) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_2_grt $(OPENROAD) flow/scripts/drt.tcl 2>&1 | tee $(ENGINE)/logs/6_3_route.log
 
-$(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/scripts/names.tcl
+$(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/scripts/names.tcl $(ENGINE_OPEN)
 	@echo "extract: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=6_3_route $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ENGINE)/logs/6_3_extract.log
 
