@@ -32,3 +32,7 @@ signoff-5,5ac911e,dice_engine,sign-off,-66.7,,-5.1,,43,11649,,SIGNOFF FAIL: 18 p
 own-2,5ac911e,both,own checks,-130.7,,-7.5,,,,,flat timing fails (SS setup -130.7 ps func; -161.2 shift; FF hold -7.5; skew 165.7 ps through the hierarchy); scan shift and BIST pass on final netlists; partition skew 95.8 ps at SS
 signoff-6,56500c6,dice_engine,sign-off,-66.7,,-5.1,,43,11649,,SIGNOFF FAIL: 19 passed; failed crossings (synthesis names matched nothing); constrained passes with the views' scan arcs; partitions' scan_out -8.84 ns in func and bist against the 9 ns scan budget
 signoff-7,e722a44,dice_engine,sign-off,-66.7,,-5.1,,43,11649,,SIGNOFF OPEN: 20 passed; open macros routing ir drc lvs slack clocks electrical levels (same database as signoff-5)
+route-2,64c789a,dice_gather,routed and ECO from an empty build folder,-6.6,,6.9,0,0,7965,37296,flow's own figures at SS setup and FF hold; 3 h 1 min at 6 threads from synthesis to views; ports buffered in placement; ECO placed every cell again (DPL-0033) and rerouted 4471 nets in 1 h 4 min
+ects-4,108f353 (trial),dice_engine,clock tree (trial),-93.7,-1765.4,3.4,,,,,trial on the partition's clock-tree views; 138 failing endpoints: 15 from describe_size through the page split (-96.3) led to the registered entries-left RTL change
+eplace-7,e6fb377,dice_engine,detailed placement,-8.8,-38.8,not run,not run,not run,84717,,SS func with ideal clocks after the entries-left registers; views of the routed partition before its ECO; 78 ports buffered after stitching
+ects-5,e6fb377,dice_engine,clock tree,1.3,0.0,5.1,,,86758,,SRAM clocks from twins of their leaf buffers; partitions' scan_en on a branch of their own
