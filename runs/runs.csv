@@ -36,3 +36,5 @@ route-2,64c789a,dice_gather,routed and ECO from an empty build folder,-6.6,,6.9,
 ects-4,108f353 (trial),dice_engine,clock tree (trial),-93.7,-1765.4,3.4,,,,,trial on the partition's clock-tree views; 138 failing endpoints: 15 from describe_size through the page split (-96.3) led to the registered entries-left RTL change
 eplace-7,e6fb377,dice_engine,detailed placement,-8.8,-38.8,not run,not run,not run,84717,,SS func with ideal clocks after the entries-left registers; views of the routed partition before its ECO; 78 ports buffered after stitching
 ects-5,e6fb377,dice_engine,clock tree,1.3,0.0,5.1,,,86758,,SRAM clocks from twins of their leaf buffers; partitions' scan_en on a branch of their own
+signoff-8,64c789a,dice_gather,sign-off,-3.7,,6.9,0,0,5093,37296,SIGNOFF OPEN: 26 passed; open ir (0.695%/0.654%) slack (-3.7 ps func and bist on 2 endpoints; shift passes) electrical (97 slew pins at SS; port buffers pass); database of route-2
+egrt-2,7694994,dice_engine,global route,-1.8,-4.1,9.9,4 (first route; left to detailed routing),not run,86887,,views of the routed partition before its ECO; 8 clock NDRs dropped by the router against congestion
