@@ -38,3 +38,4 @@ eplace-7,e6fb377,dice_engine,detailed placement,-8.8,-38.8,not run,not run,not r
 ects-5,e6fb377,dice_engine,clock tree,1.3,0.0,5.1,,,86758,,SRAM clocks from twins of their leaf buffers; partitions' scan_en on a branch of their own
 signoff-8,64c789a,dice_gather,sign-off,-3.7,,6.9,0,0,5093,37296,SIGNOFF OPEN: 26 passed; open ir (0.695%/0.654%) slack (-3.7 ps func and bist on 2 endpoints; shift passes) electrical (97 slew pins at SS; port buffers pass); database of route-2
 egrt-2,7694994,dice_engine,global route,-1.8,-4.1,9.9,4 (first route; left to detailed routing),not run,86887,,views of the routed partition before its ECO; 8 clock NDRs dropped by the router against congestion
+own-3,64c789a,dice_gather,own checks (partition only),,,,,,,,on the signoff-8 database with the scripts run directly: scan shift through 8 chains passes; utilization 55.2% and outline pass; skew 80.4 ps at SS fails by 0.4 ps; 53.6 ps at FF passes

@@ -2,14 +2,14 @@
 
 Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator, built in ASAP7 for 1.1 GHz. It evaluates each chunk's dictionary through a short expression, gives every distinct result a new dense code, and translates the chunk's row codes at 32 codes a cycle through four hardened gather partitions. It is planned at about 102,000 instances and 41 SRAM macros as placed.
 
-**The design is not signed off.** Both levels are routed and streamed to GDS, and each has a whole sign-off run on record. The partition (`signoff-4`, commit `0d1de18`) is OPEN: func setup -2.6 ps on one endpoint, shift setup -2.2 ps, a static drop of 0.71% against its 0.6% share, and slew on the scan enable tree's far ends. The engine's first whole run (`signoff-5`, commit `5ac911e`) is FAIL: its final database comes straight from detailed routing with no ECO stage, so it misses setup by 66.7 ps and hold by 5.1 ps, keeps 43 router violations (shorts between `in_data` pins on M6 and the grid's straps at the west edge), drops 2.09% against 1.8%, and failed crossings, constrained, macros (the east partitions lie 36 nm past the die edge, and the engine was built with the placed partition's LEF) and clocks (clock slew 139 ps at TT on 96 pins). With the partition views written with their scan arcs (`signoff-6`) and the BIST registers named as the routed netlist names them, the same database reaches SIGNOFF OPEN (`signoff-7`, commit `e722a44`): every failing check stands in [signoff/pending](signoff/pending). Flat timing through the hierarchy on the final netlists fails (`own-2`: -130.7 ps setup at SS, -7.5 ps hold at FF, skew 165.7 ps through the hierarchy). A second ECO stage on the partition (`eco2-1`) fixed slew at its own analysis but detoured the top edge's input nets to -276 ps and was not taken. The figures below come from commits `6e03db9` to `e722a44`, each from the run named: a record in [runs/](runs/runs.csv), or a testbench run of the sign-off command.
+**The design is not signed off.** The partition was rebuilt from an empty build folder in one make (`route-2`, commit `64c789a`, 3 h at 6 threads) and its whole sign-off run (`signoff-8`) is OPEN in three checks only: func and bist setup -3.7 ps on two endpoints, 97 pins over the slew limit at SS (worst 377 ps), and a static drop of 0.695% against its 0.6% share; shift timing, the port buffers and the 23 other checks pass. The engine was rebuilt on that partition with the fixes that its last sign-off called for (RTL: the partitions' `scan_out` gated with `test_mode` at the engine, and the ingress's entries-left registers for the `describe_size` path; flow: edge pins on M4, every switching port buffered, the partitions' `scan_en` on a branch of its own, SRAM clocks from twins of their leaf buffers, the routed partition's abstract from the floorplan on). It reaches global routing at -1.8 ps setup and +9.9 ps hold with 4 overflowed tracks (`egrt-2`, commit `7694994`); its detailed route was still running when this state was committed, so its ECO stage, final database, GDS and sign-off on this commit have not run. The engine's last whole sign-off (`signoff-7`, commit `e722a44`, SIGNOFF OPEN in slack, electrical, clocks, macros, routing, drc, lvs, ir and levels) is of the earlier engine database, built on the earlier partition (`signoff-4`) and the RTL before the two changes above; its rows in [signoff/pending](signoff/pending) name those runs. Flat timing through the hierarchy on those earlier final netlists fails (`own-2`: -130.7 ps setup at SS, -7.5 ps hold at FF, skew 165.7 ps). The figures below come from commits `6e03db9` to `7694994`, each from the run named: a record in [runs/](runs/runs.csv), or a testbench run of the sign-off command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS in `func` and `bist`, partition | slack at least 0 | **-2.6 ps** on 1 endpoint after the ECO stage (`signoff-4`); -40.3 ps without it (`signoff-3`) | `signoff-4`, `signoff-3` |
-| Hold in `func` and `bist`, partition | slack at least 0 | +8.3 ps | `signoff-4` |
-| Setup and hold in `shift`, partition | slack at least 0 | **-2.2 ps** setup at SS on 14 bank SE pins (-25.7 ps without the ECO stage, -1,297.6 ps in `signoff-1`), hold passes (was -55.9 ps) | `signoff-4`, `signoff-3`, `signoff-1` |
-| Setup at SS in `func`, engine | slack at least 0 | **-66.7 ps** on 70 endpoints, routed with no ECO stage (`signoff-5`); flat through the hierarchy **-130.7 ps** (`own-2`) | `signoff-5`, `own-2` |
+| Setup at SS in `func` and `bist`, partition | slack at least 0 | **-3.7 ps** on 2 endpoints (`signoff-8`); -2.6 ps on the earlier build (`signoff-4`), -40.3 ps without the ECO stage (`signoff-3`) | `signoff-8`, `signoff-4`, `signoff-3` |
+| Hold in `func` and `bist`, partition | slack at least 0 | +6.9 ps at FF | `signoff-8` |
+| Setup and hold in `shift`, partition | slack at least 0 | +3.3 ps setup at SS, hold passes (-2.2 ps in `signoff-4`, -1,297.6 ps in `signoff-1`) | `signoff-8`, `signoff-4`, `signoff-1` |
+| Setup at SS in `func`, engine | slack at least 0 | global route of the rebuilt engine -1.8 ps (flow's own figure, `egrt-2`); last sign-off **-66.7 ps** on the earlier database, routed with no ECO stage (`signoff-5`); flat through the hierarchy **-130.7 ps** (`own-2`) | `egrt-2`, `signoff-5`, `own-2` |
 | Hold, engine | slack at least 0 | **-5.1 ps** at FF on 7 endpoints (`signoff-5`); flat **-7.5 ps** on 23 (`own-2`) | `signoff-5`, `own-2` |
 | Partition sorted codes per cycle | at least 8.0 | 8.0 | partition bench `sorted` |
 | Partition clustered codes per cycle | at least 8.0 | 8.0 | partition bench `clustered` |
@@ -17,33 +17,32 @@ Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator,
 | Gather latency without conflicts | at most 10 cycles | 7 cycles | partition bench `latency` |
 | Engine codes per cycle | at least 32.0 | 32.0 | engine bench `sorted` |
 | Dictionary entries per cycle | at least 1.0 | 1.0 | engine bench `dictionary` |
-| Static IR per rail | partition 0.6%, engine 1.8% at virus power | partition **0.713%** VDD and **0.670%** VSS (51.1 mW; was 2.65% and 2.41%); engine **2.09%** VDD and **2.13%** VSS (268 mW) | `signoff-4`, `signoff-5` |
-| Clock skew | at most 80 ps in a partition, 100 ps through the hierarchy | partition 56.8 ps (sign-off); own sink spread **95.8 ps** at SS, 69.5 ps at FF; through the hierarchy **165.7 ps** at SS and 140.2 ps at FF (flat timing) | `signoff-1`, `own-2` |
+| Static IR per rail | partition 0.6%, engine 1.8% at virus power | partition **0.695%** VDD and **0.654%** VSS (51.0 mW; was 2.65% and 2.41% in `signoff-1`); engine **2.09%** VDD and **2.13%** VSS (268 mW, earlier database) | `signoff-8`, `signoff-5` |
+| Clock skew | at most 80 ps in a partition, 100 ps through the hierarchy | partition 76.6 ps (sign-off figure); own sink spread **80.4 ps** at SS (limit 80) and 53.6 ps at FF on the `signoff-8` database (95.8 ps at SS in `own-2`); through the hierarchy **165.7 ps** at SS and 140.2 ps at FF (flat timing, earlier databases) | `signoff-8`, `own-2` |
 | SLVT share of cells | at most 28% | 0.86% in the routed partition | `own-2` |
 | Scan chains | 8 per partition, 6 in the engine | 8 of 576 or 577 flops in the partition; the engine's 38 chains (6 own, 32 through the partitions) shifted through on the final netlists | `own-2` |
 | BIST through the TAP | passes on the final netlists | done after 25,248 cycles, fail map clear | `own-2` |
-| Partition outline | about 1.4:1 at 54% starting utilization | 135.11 x 97.20 um (1.39:1), 55.2% at the scan swap, 62.5% routed | `own-2` |
-| Partition cells | 21,000 planned | 30,152 synthesized, 36,853 routed | `synth-3`, `own-2` |
+| Partition outline | about 1.4:1 at 54% starting utilization | 135.11 x 97.20 um (1.39:1), 55.2% at the scan swap, 63.0% routed | `signoff-8` |
+| Partition cells | 21,000 planned | 30,144 synthesized, 37,296 routed | `signoff-8` |
 | Engine cells, own logic | 18,000 planned, ceiling 36,000 | 47,999 (size check allows 54,000 logic cells) | `synth-3` |
 | Coverage, lines and branches | at least 90% each | partition 100% and 100%, engine 100% and 100% | `signoff-1`, `signoff-5` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 20 of 20, engine 27 of 30 and 20 of 20 | `signoff-1`, `signoff run --only mutants` |
-| Sign-off | SIGNOFF PASS at every level | partition OPEN in ir, slack and electrical (`signoff-4`); engine OPEN in slack, electrical, clocks, macros, routing, drc, lvs, ir and levels (`signoff-7`; FAIL in `signoff-5` and `signoff-6`); every miss in [signoff/pending](signoff/pending) | `signoff-4`, `signoff-7` |
+| Sign-off | SIGNOFF PASS at every level | partition OPEN in ir, slack and electrical (`signoff-8`); engine OPEN in slack, electrical, clocks, macros, routing, drc, lvs, ir and levels on the earlier database (`signoff-7`; FAIL in `signoff-5` and `signoff-6`), not yet run on the rebuilt engine; every miss in [signoff/pending](signoff/pending) | `signoff-8`, `signoff-7` |
 
 Closed so far: the specification and interface, the reference and protocol models, the RTL of both levels with their testbenches, coverage and mutants, both syntheses and placements, both levels' clock trees, routing and GDS, the partition's hand-off views, whole sign-off runs at both levels, the own checks on both final databases (`own-2`: scan shift, BIST through the TAP, utilization, outline, SLVT share pass; skew and flat timing fail), and the RTL freeze, declared in the specification (RTL freeze) with both outlines fixed: the partition at 135.108 x 97.20 um and the engine at 279.936 x 386.10 um.
 
 Open, with what it needs:
-- The engine's ECO stage (electrical round, setup sizing, hold) has not run on the routed engine; its misses in slack and electrical wait for it.
-- The partitions' `scan_out` are gated by `test_mode` inside the partition, which a timing view cannot express, so the engine times them in `func` and `bist` against the scan ports' 9 ns budget (-8.84 ns, `signoff-6`); gating them at the engine would let case analysis hold them. In `shift`, the engine's `scan_en` reaches a partition's pin 175 ps late.
-- The engine's floorplan places the east partitions 36 nm outside the die (place_macro snaps up to the track grid), and its `in_data` pins on M6 at the west edge short to the grid's straps; both need the engine's floorplan and everything after it again, now with the routed partition's LEF.
-- The engine's three large clock gates (about 515 flops each) see their clock about 250 ps before their flops, and their enables come through 20 logic levels from `describe_size`; registering the enable or cloning the gates lower in the tree is the fix.
-- Clock slew at TT on 96 engine clock pins, the engine's static drop (2.09%) and the partition's (0.71%), and skew through the hierarchy (165.7 ps flat).
-- The partition's last 2.6 ps of setup and its slew misses; the second ECO stage needs its incremental route kept free of overflow on the top edge (`eco2-1`).
+- The rebuilt engine's detailed route, ECO stage (electrical round, setup sizing, hold), final database, GDS and whole sign-off, then the own checks and flat timing on both final databases. `make signoff` runs them in order; the engine's detailed route alone took 2.5 hours at 8 threads on the earlier database (`eroute-1`).
+- The partition's last 3.7 ps of setup (a clock gate's enable in the reorder window) and 97 slew pins on data nets that placement buffers drive; the second ECO stage, whose electrical round sizes them, needs its incremental route kept free of overflow on the top edge (`eco2-1`).
+- Static drop: the partition's grid (0.695% against 0.6%) and the engine's (2.09% on the earlier database against 1.8%). The engine draws about 2.5 W/mm2 at the virus vector against the plan's 1.8, and its M8 and M9 straps already cover 30% each per rail.
+- Skew: 80.4 ps inside the partition at SS (0.4 ps over), and through the hierarchy (165.7 ps flat on the earlier databases).
+- Whether the changes to the engine close what `signoff-7` found (the partitions' `scan_out` in func and bist, `scan_en` 175 ps late into a partition in shift, clock slew at TT, the east partitions 36 nm outside the die, the pins on M6 shorting to the straps, the placed partition's LEF, the `describe_size` enable paths) is known only once the rebuilt engine has its sign-off run.
 
-![Routed gather partition, from its GDS (run signoff-3)](doc/img/dice_gather_routed.png)
+![Routed gather partition, from its GDS (run signoff-8)](doc/img/dice_gather_routed.png)
 
-![Routed engine, from its GDS with the partitions merged (run signoff-5)](doc/img/dice_engine_routed.png)
+![Routed engine of the earlier database, from its GDS with the partitions merged (run signoff-5)](doc/img/dice_engine_routed.png)
 
-The IR maps at the virus vector are in [doc/img/ir/](doc/img/ir): the partition's `dice_gather_virus_*_before.png` from `signoff-1` and `dice_gather_virus_*_signoff3.png` from `signoff-3`, and the engine's `dice_engine_virus_*_signoff5.png` from `signoff-5` (the partitions show as holes; their own maps stand beside).
+The IR maps at the virus vector are in [doc/img/ir/](doc/img/ir): the partition's `dice_gather_virus_*_before.png` from `signoff-1`, `dice_gather_virus_*_signoff3.png` from `signoff-3` and `dice_gather_virus_*_signoff8.png` from `signoff-8`, and the engine's `dice_engine_virus_*_signoff5.png` from `signoff-5` (the partitions show as holes; their own maps stand beside).
 
 The placed pictures are [doc/img/dice_gather_placed.png](doc/img/dice_gather_placed.png) and [doc/img/dice_engine_placed.png](doc/img/dice_engine_placed.png).
 
@@ -53,7 +52,7 @@ The placed pictures are [doc/img/dice_gather_placed.png](doc/img/dice_gather_pla
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the sign-off command's lock, design, bench and mutant checks on both levels, the partition's flow through placement with its constraint checks, `signoff run --early` on both levels, the four-state reset check and the floorplan check, and closes with a line of passed and failed steps. `make model` runs the protocol models (rumur, outside CI). `make signoff` builds both levels to GDS and runs the whole sign-off of each, and `make own-checks` runs the project's own checks on the final netlists and databases (scan shift, BIST through the TAP, utilization and outline, clock skew, flat timing through the hierarchy). `make signoff` from a clean checkout has not been run end to end: both levels' final databases were built stage by stage (the engine's detailed route alone takes about 2.5 hours at 8 threads).
+`make ci` is what `.ci/run` calls. It runs the sign-off command's lock, design, bench and mutant checks on both levels, the partition's flow through placement with its constraint checks, `signoff run --early` on both levels, the four-state reset check and the floorplan check, and closes with a line of passed and failed steps. `make model` runs the protocol models (rumur, outside CI). `make signoff` builds both levels to GDS and runs the whole sign-off of each, and `make own-checks` runs the project's own checks on the final netlists and databases (scan shift, BIST through the TAP, utilization and outline, clock skew, flat timing through the hierarchy). The partition has been built from an empty build folder in one make (`route-2`), and `make ci` passed 16 of 16 steps with an empty build folder on commit `1e23685`; the engine's stages after global routing have not yet run from an empty build folder.
 
 ## Tools
 
