@@ -44,7 +44,7 @@ Open, with what it needs:
 
 The IR maps at the virus vector are in [doc/img/ir/](doc/img/ir): the partition's `dice_gather_virus_*_before.png` from `signoff-1`, `dice_gather_virus_*_signoff3.png` from `signoff-3` and `dice_gather_virus_*_signoff8.png` from `signoff-8`, and the engine's `dice_engine_virus_*_signoff5.png` from `signoff-5` (the partitions show as holes; their own maps stand beside).
 
-The placed pictures are [doc/img/dice_gather_placed.png](doc/img/dice_gather_placed.png) and [doc/img/dice_engine_placed.png](doc/img/dice_engine_placed.png).
+The placed pictures are [doc/img/dice_gather_placed.png](doc/img/dice_gather_placed.png) and [doc/img/dice_engine_placed.png](doc/img/dice_engine_placed.png) (the rebuilt engine, run `eplace-7`).
 
 ## Test
 
