@@ -297,13 +297,20 @@ flat-timing: $(LIB_STAMP) $(FLAT_INPUTS) scripts/flat_timing.tcl
 flat-timing-fault: $(FLAT_INPUTS)
 	tests/faults/flat_timing.sh $(FLAT_INPUTS) $(OWN)/flat_timing-fault
 
+# The engine's partition master check, on a kit SRAM's LEF
+.PHONY: partition-master-fault
+partition-master-fault:
+	@mkdir -p $(RUNTIME)
+	FAULT_DIR=$(BUILD)/faults/partition_master QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RUNTIME) \
+	  openroad -no_init -no_splash -exit tests/faults/partition_master.tcl
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/models
 
 # Continuous integration
 CI_STEPS = libs test-gather test-engine mutants-gather mutants-engine ci-flow ci-flow-fault early-gather engine-synth early-engine \
-	check-floorplan check-floorplan-fault xprop xprop-fault slvt slvt-fault
+	check-floorplan check-floorplan-fault xprop xprop-fault slvt slvt-fault partition-master-fault
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \

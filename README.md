@@ -52,7 +52,7 @@ The placed pictures are [doc/img/dice_gather_placed.png](doc/img/dice_gather_pla
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the sign-off command's lock, design, bench and mutant checks on both levels, the partition's flow through placement with its constraint checks, `signoff run --early` on both levels, the four-state reset check and the floorplan check, and closes with a line of passed and failed steps. `make model` runs the protocol models (rumur, outside CI). `make signoff` builds both levels to GDS and runs the whole sign-off of each, and `make own-checks` runs the project's own checks on the final netlists and databases (scan shift, BIST through the TAP, utilization and outline, clock skew, flat timing through the hierarchy). The partition has been built from an empty build folder in one make (`route-2`), and `make ci` passed 16 of 16 steps with an empty build folder on commit `1e23685`; the engine's stages after global routing have not yet run from an empty build folder.
+`make ci` is what `.ci/run` calls. It runs the sign-off command's lock, design, bench and mutant checks on both levels, the partition's flow through placement with its constraint checks, `signoff run --early` on both levels, the four-state reset check, the floorplan check and the fault cases of the engine's partition master check, and closes with a line of passed and failed steps. `make model` runs the protocol models (rumur, outside CI). `make signoff` builds both levels to GDS and runs the whole sign-off of each, and `make own-checks` runs the project's own checks on the final netlists and databases (scan shift, BIST through the TAP, utilization and outline, clock skew, flat timing through the hierarchy). The partition has been built from an empty build folder in one make (`route-2`), and `make ci` passed 16 of 16 steps with an empty build folder on commit `1e23685`, before the seventeenth step (`partition-master-fault`, which passes alone) was added; the engine's stages after global routing have not yet run from an empty build folder.
 
 ## Tools
 
