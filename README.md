@@ -2,7 +2,7 @@
 
 Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator, built in ASAP7 for 1.1 GHz. It evaluates each chunk's dictionary through a short expression, gives every distinct result a new dense code, and translates the chunk's row codes at 32 codes a cycle through four hardened gather partitions. It is planned at about 102,000 instances and 41 SRAM macros as placed.
 
-**The design is not signed off.** The partition was rebuilt from an empty build folder in one make (`route-2`, commit `64c789a`, 3 h at 6 threads) and its whole sign-off run (`signoff-8`) is OPEN in three checks only: func and bist setup -3.7 ps on two endpoints, 97 pins over the slew limit at SS (worst 377 ps), and a static drop of 0.695% against its 0.6% share; shift timing, the port buffers and the 23 other checks pass. The engine was rebuilt on that partition with the fixes that its last sign-off called for (RTL: the partitions' `scan_out` gated with `test_mode` at the engine, and the ingress's entries-left registers for the `describe_size` path; flow: edge pins on M4, every switching port buffered, the partitions' `scan_en` on a branch of its own, SRAM clocks from twins of their leaf buffers, the routed partition's abstract from the floorplan on). It reaches global routing at -1.8 ps setup and +9.9 ps hold with 4 overflowed tracks (`egrt-2`, commit `7694994`); its detailed route was still running when this state was committed, so its ECO stage, final database, GDS and sign-off on this commit have not run. The engine's last whole sign-off (`signoff-7`, commit `e722a44`, SIGNOFF OPEN in slack, electrical, clocks, macros, routing, drc, lvs, ir and levels) is of the earlier engine database, built on the earlier partition (`signoff-4`) and the RTL before the two changes above; its rows in [signoff/pending](signoff/pending) name those runs. Flat timing through the hierarchy on those earlier final netlists fails (`own-2`: -130.7 ps setup at SS, -7.5 ps hold at FF, skew 165.7 ps). The figures below come from commits `6e03db9` to `7694994`, each from the run named: a record in [runs/](runs/runs.csv), or a testbench run of the sign-off command.
+**The design is not signed off.** The partition was rebuilt from an empty build folder in one make (`route-2`, commit `64c789a`, 3 h at 6 threads) and its whole sign-off run (`signoff-8`) is OPEN in three checks only: func and bist setup -3.7 ps on two endpoints, 97 pins over the slew limit at SS (worst 377 ps), and a static drop of 0.695% against its 0.6% share; shift timing, the port buffers and the 23 other checks pass. The engine was rebuilt on that partition with the fixes that its last sign-off called for (RTL: the partitions' `scan_out` gated with `test_mode` at the engine, and the ingress's entries-left registers for the `describe_size` path; flow: edge pins on M4, every switching port buffered, the partitions' `scan_en` on a branch of its own, SRAM clocks from twins of their leaf buffers, the routed partition's abstract from the floorplan on). It reaches global routing at -1.8 ps setup and +9.9 ps hold with 4 overflowed tracks (`egrt-2`, commit `7694994`); its detailed route was still running when this state was committed (2,506 violations after three of its twelve iterations, `eroute-2`), so its ECO stage, final database, GDS and sign-off on this commit have not run. The engine's last whole sign-off (`signoff-7`, commit `e722a44`, SIGNOFF OPEN in slack, electrical, clocks, macros, routing, drc, lvs, ir and levels) is of the earlier engine database, built on the earlier partition (`signoff-4`) and the RTL before the two changes above; its rows in [signoff/pending](signoff/pending) name those runs. Flat timing through the hierarchy on those earlier final netlists fails (`own-2`: -130.7 ps setup at SS, -7.5 ps hold at FF, skew 165.7 ps). The figures below come from commits `6e03db9` to `7694994`, each from the run named: a record in [runs/](runs/runs.csv), or a testbench run of the sign-off command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
