@@ -39,4 +39,4 @@ ects-5,e6fb377,dice_engine,clock tree,1.3,0.0,5.1,,,86758,,SRAM clocks from twin
 signoff-8,64c789a,dice_gather,sign-off,-3.7,,6.9,0,0,5093,37296,SIGNOFF OPEN: 26 passed; open ir (0.695%/0.654%) slack (-3.7 ps func and bist on 2 endpoints; shift passes) electrical (97 slew pins at SS; port buffers pass); database of route-2
 egrt-2,7694994,dice_engine,global route,-1.8,-4.1,9.9,4 (first route; left to detailed routing),not run,86887,,views of the routed partition before its ECO; 8 clock NDRs dropped by the router against congestion
 own-3,64c789a,dice_gather,own checks (partition only),,,,,,,,on the signoff-8 database with the scripts run directly: scan shift through 8 chains passes; utilization 55.2% and outline pass; skew 80.4 ps at SS fails by 0.4 ps; 53.6 ps at FF passes
-eroute-2,7694994,dice_engine,detailed route (running),,,,,"26409, 4126, 2506 after iterations 0 to 2",,,at 12 threads from 01:12; iteration 0 in 46 min, 1 in 29 min, 2 in 20 min; the same trajectory as eroute-1 (25773, 4114, 2905); still running in its fourth iteration when this state was committed, with no database written
+eroute-2,7694994,dice_engine,detailed route (running),,,,,"26409, 4126, 2506 after iterations 0 to 2",,,"at 12 threads from 01:12; iteration 0 in 46 min, 1 in 29 min, 2 in 20 min; the same trajectory as eroute-1 (25773, 4114, 2905); still running in its fourth iteration when this state was committed, with no database written"
