@@ -98,3 +98,9 @@ min = 32.0
 [[goal]]
 figure = "bench_dict_entries_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 279.936 x 386.10 um, two rows of two
+# partitions around the spine (specification, RTL freeze).
+[[goal]]
+figure = "die_area_um2"
+max = 108084

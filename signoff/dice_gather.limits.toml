@@ -47,3 +47,15 @@ min = 6.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 135.108 x 97.20 um, from 54% starting
+# utilization at about 1.4:1 (specification, RTL freeze).
+[[goal]]
+figure = "die_area_um2"
+max = 13133
+
+[[goal]]
+figure = "outline_ratio"
+value = "die_width_um / die_height_um"
+min = 1.3
+max = 1.5
