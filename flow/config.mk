@@ -55,6 +55,11 @@ PLACE_DENSITY = 0.65
 # global routing overflowed there.
 ENGINE_PLACE_DENSITY = 0.45
 SETUP_MARGIN_PS = 0
+# Repair aims 20% under the slew limit and splits wires over 60 um, because
+# the estimates read long nets faster than their extracted routes (97 pins
+# over 320 ps at SS on the partition, signoff-11)
+REPAIR_SLEW_MARGIN = 20
+REPAIR_MAX_WIRE_UM = 60
 
 # Ports that buffer_ports leaves (scan ports, under case analysis in the
 # functional constraints) get this buffer after stitching

@@ -88,7 +88,11 @@ lassign [macro_size fakeram7_256x256] remap_width remap_height
 set values [instances_of fakeram7_2048x39 4]
 set codes [instances_of fakeram_256x128 4]
 set value_y [expr {$spine_bottom + ($spine_height - $value_height) / 2}]
-set code_y [expr {$spine_bottom + ($spine_height - 2 * $code_height) / 2}]
+# Leave a gap between the stacked code macros, because the upper macro's
+# first read pin sits at the seam and its route broke M4 spacing to the lower
+# macro (eroute-2)
+set code_gap 1.08
+set code_y [expr {$spine_bottom + ($spine_height - 2 * $code_height - $code_gap) / 2}]
 
 set value_x0 $ingress_width
 set value_x1 [expr {$value_x0 + $value_width + $value_channel}]
@@ -106,9 +110,9 @@ foreach name $values place $value_places {
 }
 set code_places [list \
     [list $code_x0 $code_y MY] \
-    [list $code_x0 [expr {$code_y + $code_height}] MY] \
+    [list $code_x0 [expr {$code_y + $code_height + $code_gap}] MY] \
     [list $code_x1 $code_y R0] \
-    [list $code_x1 [expr {$code_y + $code_height}] R0]]
+    [list $code_x1 [expr {$code_y + $code_height + $code_gap}] R0]]
 foreach name $codes place $code_places {
     lassign $place x y orientation
     place_macro -macro_name $name -location "$x $y" -orientation $orientation

@@ -49,13 +49,14 @@ foreach vt $::env(REPAIR_VT) {
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
 # Read the constraints without a driving cell on the clock port, because
-# write_timing_model adds that cell's delay to every arc of the view.
+# write_timing_model adds that cell's delay to every arc of the view. The
+# data inputs lose theirs too where a characterization slew is given.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
     set objects [lindex $args end]
     set kept {}
     foreach port [get_ports $objects] {
-        if {[get_full_name $port] ni $::env(CLOCK_PORTS)} {
+        if {[get_full_name $port] ni $::env(CLOCK_PORTS) && ![info exists ::env(VIEW_INPUT_SLEW_PS)]} {
             lappend kept $port
         }
     }
@@ -66,6 +67,21 @@ proc set_driving_cell {args} {
 source $::env(SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+
+# Characterize the inputs at one slew instead of the driving cell's. The
+# view's constraints are scalar, so the slow corners take the highest slew
+# that the engine may bring to a pin and the fast corner a sharp one, which
+# keeps setup and hold at the engine on the safe side.
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $::env(CLOCK_PORTS)} {
+        lappend data_inputs $port
+    }
+}
+if {[info exists ::env(VIEW_INPUT_SLEW_PS)]} {
+    set_input_transition $::env(VIEW_INPUT_SLEW_PS) $data_inputs
+    puts "views: inputs characterized at $::env(VIEW_INPUT_SLEW_PS) ps"
+}
 
 # Free the scan ports that the functional constraints hold by case analysis,
 # so that the view keeps the scan arcs (scan_in and scan_en to the flops, the
@@ -86,4 +102,33 @@ if {[info exists ::env(SPEF)]} {
 
 # Write the timing view
 write_timing_model -library_name dice_gather_$corner -cell_name dice_gather $views/dice_gather_$corner.lib
+
+# Limit the slew at every data input to the slow corners' characterization
+# slew, so that the engine's repair and sign-off hold each pin inside the
+# range that the view is valid for
+if {[info exists ::env(VIEW_MAX_SLEW_PS)]} {
+    set channel [open $views/dice_gather_$corner.lib]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set limited 0
+    set output {}
+    set pin ""
+    foreach line $lines {
+        lappend output $line
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+            set pin $name
+        }
+        if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni $::env(CLOCK_PORTS)} {
+            lappend output "${indent}max_transition : $::env(VIEW_MAX_SLEW_PS);"
+            incr limited
+        }
+    }
+    if {$limited == 0} {
+        error "views: no input pin found in the written view"
+    }
+    set channel [open $views/dice_gather_$corner.lib w]
+    puts -nonewline $channel [join $output "\n"]
+    close $channel
+    puts "views: max_transition $::env(VIEW_MAX_SLEW_PS) ps on $limited input pins"
+}
 puts "views: wrote $views/dice_gather_$corner.lib"

@@ -56,6 +56,8 @@ source $::env(SDC_FUNC)
 # Set wire resistance and capacitance
 source $platform/setRC.tcl
 
+source flow/scripts/repair.tcl
+
 # Keep the flow's own cell choices
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]

@@ -51,5 +51,8 @@ set_io_pin_constraint -pin_names [port_names {in_*}] -region left:$middle_bottom
 set_io_pin_constraint -pin_names [port_names {out_*}] -region right:$middle_bottom-$middle_top
 
 # Test, clock and reset through the channel between the south partitions
+# Keep the pins 1 um clear of the partitions, because a pin at the channel's
+# edge broke M4 and M5 spacing to the partition's obstruction (eroute-2)
 set south_ports [port_names {tck tms tdi tdo trst_n scan_in* scan_out* scan_en test_mode core_clk core_rst_n}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_left-$channel_right
+set_io_pin_constraint -pin_names $south_ports \
+    -region bottom:[expr {$channel_left + 1.0}]-[expr {$channel_right - 1.0}]

@@ -9,7 +9,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Repair slew, load and setup
 puts "place: repair"
-repair_design
+repair_design {*}[repair_design_args]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 
 # Legalize

@@ -21,11 +21,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # full stacks under straps this wide took a fifth of the M3 tracks and global
 # routing did not converge. On the placed partition at a uniform activity of
 # 0.5 the worst drop in the bands falls from 12.8 to 2.5 mV (run pdn-1). The
-# engine joins the grid at the M6 straps.
+# engine joins the grid at the M6 straps. At the virus vector that grid gave
+# 0.695% against the 0.6% share (signoff-11), so the M5 pitch is 1.8 um,
+# which took the estimate from 2.53 to 1.87 mV in pdn-1 (v12).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # The band edges repeat every third of the height (32.4 um). The grid counts
 # its offsets from 1.32 um and puts each pair's VSS strap 0.384 um below its

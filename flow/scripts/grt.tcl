@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 puts [format "grt: WNS %.1f ps, hold WNS %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair slew and load on the routed wires
-repair_design
+repair_design {*}[repair_design_args]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/grt_congestion_design.rpt
@@ -41,7 +41,7 @@ source flow/scripts/shift.tcl
 estimate_parasitics -global_routing
 enter_shift_mode
 puts [format "grt: shift WNS %.1f ps, hold WNS %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
-repair_design
+repair_design {*}[repair_design_args]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

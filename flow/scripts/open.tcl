@@ -50,6 +50,8 @@ if {[info exists ::env(STAGE_IN)]} {
 source $::env(SDC_FUNC)
 source $platform/setRC.tcl
 
+source flow/scripts/repair.tcl
+
 # Keep the flow's own cell choices
 foreach pattern $::env(DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]

@@ -38,7 +38,7 @@ if {[info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) ne ""} {
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design {*}[repair_design_args]
 detailed_placement
 
 # Repair setup at the slow corner

@@ -27,7 +27,12 @@ proc repair_shift_tree {stage} {
     if {[info exists ::env(SHIFT_SLEW_MARGIN)]} {
         set margin $::env(SHIFT_SLEW_MARGIN)
     }
+    # Free test_mode for the slew repair alone, because the shift constraints
+    # hold it at 1 and a held net is never repaired, while sign-off still
+    # limits its slew. Timed free, it would open false paths into the gates.
+    unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $margin
+    source $::env(SDC_SHIFT)
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
     puts [format "%s: shift WNS %.1f ps, TNS %.1f ps after the enable tree" $stage \
         [sta::worst_slack -max] [sta::total_negative_slack -max]]
