@@ -6,14 +6,18 @@ it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R14 come from that review, and S1 to S6 from a
 second reading of the plan and the requirements, in which no case was run.
-Every fix is part of the Specification.
+Findings F1 to F6 come from a later reading of the RTL, the models and the
+run records against the plan. Every fix is part of the Specification, except
+where a row says otherwise.
 
-A row stays open until the run that covers it has passed, and it then names
-that run. Engine and partition runs are those of the benches, which pass in
-the sign-off command's bench check at commit ``9229ec9``. The hash pipeline
-model, the gather message model and the cycle model are described in the
-Models document and pass in ``make model``. Runs marked planned belong to
-flow stages that have not been run yet.
+Each row names the run that covers it. A row stays open, with its figure,
+until that run meets its limit. Engine and partition runs are those of the
+benches, which pass in the bench check of the whole sign-off runs
+``signoff-11`` (partition) and ``signoff-13`` (engine) at commit
+``caa8b61``. The hash pipeline model, the gather message model and the
+partition cycle model are described in the Models document and pass in
+``make model``. The cycle model's comparison with the RTL passes in
+``model/test_gather_cycle.py``.
 
 .. list-table::
    :header-rows: 1
@@ -56,9 +60,11 @@ flow stages that have not been run yet.
        the RTL). The depth floor is
        the smallest that gives 6.2 random codes a cycle in the cycle model,
        and never below 56.
-     - Cycle-model sweep (Models document), partition run ``random``, first
-       synthesis (``synth-2``)
-     - passed in ``make model``, ``random`` (6.352) and ``synth-2``
+     - Cycle-model sweep on the RTL's seven stages and four-cycle slot life,
+       compared with the RTL transfer by transfer (Models document),
+       partition run ``random``, synthesis (``synth-4``)
+     - passed: floor 64 (6.40 random codes a cycle at 64, 6.18 at 56),
+       ``random`` 6.352, partition 30,144 cells at 64 in ``synth-4``
    * - R4
      - After a run both copies of a toggled request read 1. A reset of either
        side alone changes one copy, and the core starts a run that overwrites
@@ -103,11 +109,11 @@ flow stages that have not been run yet.
        before the outline is fixed.
      - Grid-only IR run ``ir-1`` at both levels, sign-off IR check at both
        levels
-     - open: ``ir-1`` (uniform activity estimate) gives 2.14% in the
-       partition and 2.10% in the engine, both over their shares. The
-       partition's sign-off run on the routed database (``signoff-1``, virus
-       activity) gives 2.65% on VDD and 2.41% on VSS, worst in a bank pin
-       channel near (55, 12) um. The engine is not routed yet.
+     - open: the partition's grid drops 0.695% on VDD and 0.654% on VSS
+       against 0.6% (``signoff-11``, 51.0 mW, was 2.65% in ``signoff-1``),
+       and the engine's 2.05% and 2.12% against 1.8% (``signoff-13``,
+       268.6 mW). ``ir-1`` gave 2.14% and 2.10% on a uniform activity
+       estimate
    * - R8
      - Read literally, a way claimed by any insert in flight counted as full
        for every set, and an all-insert stream then overflows the 32-entry
@@ -124,17 +130,18 @@ flow stages that have not been run yet.
      - minor
      - Scan inputs are held at 0 by case analysis in ``func`` and ``bist``,
        and their budget applies in ``shift`` only.
-     - Early run of the sign-off command, whose ``sdc`` and ``constrained``
-       checks pass in every mode at both levels
-     - passed in the early sign-off run
+     - The sign-off command's ``sdc`` and ``constrained`` checks in every
+       mode at both levels
+     - passed in ``signoff-11`` and ``signoff-13``
    * - R10
      - The engine keeps about 1 ns of the shift cycle inside its scan ports,
        while 40% of the period would give a partition 4 ns, so a partition
        that passes alone fails flat timing.
      - minor
      - The partition's scan ports get 0.5 ns inside in ``shift``.
-     - Flat timing in ``shift`` (project script, planned)
-     - open until flat timing runs
+     - Flat timing in ``shift`` (``own-4``)
+     - open: -12.5 ps at SS on one crossing, ``scan_in[28]`` through partition
+       2's ``scan_in[6]``, whose hold buffer takes 727 ps
    * - R11
      - A core reset clears the fail map while the synchronised done still
        reads 1, so a capture reads done and no failures after a failed run.
@@ -150,26 +157,31 @@ flow stages that have not been run yet.
      - minor
      - The remap buffer stands just east of the hash, and its broadcast
        stages are counted from there.
-     - Floorplan check in CI, placed timing (planned)
-     - open until the engine floorplan and its placed timing run
+     - Engine floorplan (``eplace-7``), engine sign-off timing
+       (``signoff-13``)
+     - passed: the hash ends at 194.32 um and the remap buffer stands from
+       195.40 to 228.65 um, setup +3.2 ps at SS
    * - R13
      - Ingress and egress hold about 2,600 flip-flops each and the hash about
        2,900, more than their cell estimates, and the rows added to 18,500.
      - minor
      - The engine's own logic is planned at about 22,000 cells, and the first
        synthesis count replaces it without padding or cutting.
-     - First synthesis cell count (``synth-2``)
-     - passed in ``synth-2`` (47,925 cells)
+     - Synthesis by unit (``synth-4``), sign-off size check
+       (``signoff-13``)
+     - passed: 48,037 cells and 17,610 flip-flops, split by unit in the
+       Specification (Units)
    * - R14
      - The per-cycle budget of 780 ps left out uncertainty, clock-to-output,
        scan setup and derate, which leave about 706 ps.
      - minor
      - The budget is about 700 ps, and the single-cycle stages to watch are
        named.
-     - Placed timing at SS with scan flip-flops and OCV (partition
-       ``place-1``, engine planned)
-     - passed for the partition in ``place-1`` (+20.2 ps), open for
-       the engine until its placement runs
+     - Placed timing at SS with scan flip-flops and OCV (``place-1``,
+       ``eplace-7``), sign-off slack at each level (``signoff-11``,
+       ``signoff-13``), flat timing (``own-4``)
+     - passed at each level: +5.5 ps and +3.2 ps at SS. Flat timing through
+       the hierarchy misses by 54.6 ps on crossings into the partitions
    * - S1
      - After a core reset, an overlapping sender that was not reset sends the
        rest of chunk N's code beats after configuration N+1, and they are
@@ -216,8 +228,8 @@ flow stages that have not been run yet.
      - Engine run ``reset`` (minimum-length resets from a random start),
        four-state reset simulation (project script), sign-off clock-domain
        check
-     - open until the sign-off clock-domain check runs. ``reset`` and
-       the four-state check pass
+     - passed in ``reset``, the four-state check and the ``crossings``
+       check of ``signoff-11`` and ``signoff-13``
    * - S5
      - A dictionary ended early by ``in_last`` leaves the previous chunk's
        codes in the remap words it never wrote, and old codes up to the
@@ -240,3 +252,70 @@ flow stages that have not been run yet.
      - Engine runs ``bist`` and ``reset`` (core reset with the request held
        at 1)
      - passed in ``bist`` and ``reset``
+   * - F1
+     - The partition's constraints say that every port is registered, but
+       two inputs drive logic from the pin. ``req_valid`` reaches
+       ``port_valid``, ``skid_valid``, ``req_ready``, ``idle`` and
+       ``pending[4:0]`` through up to 6 cells. ``resp_ready`` reaches
+       ``resp_valid``, ``out_skid_valid``, ``out_skid_free``, ``idle`` and
+       ``pending[4:0]`` through up to 6 cells, and the enables of the clock
+       gates of the response port and skid registers (272 flip-flops)
+       through 2.
+     - minor
+     - The RTL is frozen and stays as it is. ``req_valid`` and
+       ``resp_ready`` are stated as unregistered inputs whose logic takes
+       the inside budget of 364 ps in ``func`` and ``bist``.
+     - Port logic of the partition in ``synth-4``, on the synthesized
+       netlist and on the final database of ``signoff-11``
+     - open until the constraints and the Specification (Port budgets) name
+       the two inputs. Timing is met: 249.0 ps and 255.7 ps from the pin,
+       +26.4 ps and +13.2 ps of setup slack at SS
+   * - F2
+     - The cycle model that set the floor of ``REORDER_DEPTH`` kept the
+       plan's nine stages and five-cycle slot life, while the RTL has seven
+       stages and a four-cycle slot life. Its rates were not the RTL's (6.22
+       random codes a cycle at 64 against the bench's 6.352).
+     - minor
+     - The model runs the RTL's stages, slot life, whole-beat queue entry
+       and registered ``req_ready``, and it matches the RTL transfer by
+       transfer. The floor stays at 64, with 6.18 at 56 (6.17 to 6.20 over
+       eight seeds) against the 6.2 that the rule asks for.
+     - ``make -C model cycle``, ``model/test_gather_cycle.py``
+     - passed, floor unchanged at 64
+   * - F3
+     - Three of the engine's 30 mutants survive the testbench: the settle
+       count compare of ``u_mbist`` stuck at 1, a lane-active term of the
+       same-word compare in ``g_gather[1]`` stuck at 1, and
+       ``u_reset_sync.sync1_n`` never reset.
+     - minor
+     - The engine testbench gets cases that catch them.
+     - Mutant check of the sign-off command
+     - open: 27 of 30 caught in ``signoff-13`` (at least 85% required)
+   * - F4
+     - The engine's own logic synthesized to 47,925 cells against the
+       estimate of 18,000, and its flip-flop count was left open, so the
+       size was never derived.
+     - minor
+     - A synthesis that keeps the units gives cells and flip-flops per unit.
+       The size is corrected to the flat count, not padded or cut.
+     - ``synth-4``, sign-off size check (``signoff-13``)
+     - passed: 48,037 cells and 17,610 flip-flops, 45,336 cells without
+       buffers and ties against the check's 54,000
+   * - F5
+     - The runs ``eroute-2``, ``evt-2``, ``signoff-13``, ``own-3`` and
+       ``own-4`` decided the route, the final engine database and the
+       sign-off state, but stood only in the runs table.
+     - minor
+     - Each has a record with the tool's lines and its before and after
+       figures.
+     - The records of those runs
+     - passed. The records find two notes of the runs table that the reports
+       do not bear out (the split of ``eroute-2``'s 8 violations, the path
+       of ``own-4``'s ``shift`` miss)
+   * - F6
+     - This table still called its flow runs planned after they had run.
+     - minor
+     - Every row names the run that covers it, or stays open with its
+       figure.
+     - This table
+     - passed

@@ -15,7 +15,11 @@ model with its rate check, both Murphi models, and two broken variants of the
 Murphi models that must fail with their own error. It takes about two and a
 half minutes with two threads and stops at the first failure. A verifier that
 runs longer than five minutes is stopped by ``timeout`` and counts as failed.
-Build products and logs go to ``build/models``.
+Build products and logs go to ``build/models``. The comparison of the
+partition cycle model with the RTL runs on its own, because it needs Icarus
+Verilog::
+
+    python3 model/test_gather_cycle.py
 
 Reference model
 ---------------
@@ -125,26 +129,53 @@ follow them.
   in-flight list for the two decision cycles after its own, counted in
   cycles, so the list empties when the input stops. A stash insert does not
   use the macro port and costs no cycle.
-* In the gather partition a request beat takes eight window slots at once, so
-  the window holds ``REORDER_DEPTH``/8 beats. A beat in the crossbar stage
-  takes its slots in its first cycle there and may enter its bank queues over
-  several cycles. A bank queue is written and read in the same cycle, so a
-  queue of depth Q that holds n requests can take Q - n + 1 new ones in a
-  cycle. The bank queues are read in arrival order and are 8 deep.
+* In the gather partition a request beat takes one window row of eight
+  slots, so the window holds ``REORDER_DEPTH``/8 beats. A beat leaves the
+  combining register only when its row is free and every bank queue has room
+  for all of its lanes in that bank, and it then enters all its bank queues
+  at once. The room is counted in lanes, not in combined reads, which is why
+  a bank queue must hold at least 7 entries. A bank queue is written and
+  read in the same cycle, so a queue of depth Q that holds n requests takes
+  a beat with up to Q - n + 1 lanes in its bank. The bank queues are read in
+  arrival order and are 8 deep.
 
 Partition cycle model
 ---------------------
 
-The cycle model runs the nine stages of the partition (port register, tag
-allocation and same-word combining, request crossbar into the bank queues
-with a bypass, SRAM address register, SRAM read and capture, return crossbar,
-reorder window, retirement of whole request beats, port register) with
-``resp_ready`` held at 1 and a request offered every cycle. A window slot is
-held from the crossbar stage to the retirement cycle, which is five cycles
-without a conflict. Sorted codes step by 0 or +1, clustered codes put each
-beat of eight in one aligned block of 16, and random codes are uniform over
-0 to 4,095. Rates are counted after the first response and before the last
-request, over 20,000 beats.
+The cycle model runs the seven stages of the partition's RTL with
+``resp_ready`` held at 1 and a request offered every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the request transfer
+     - Stage
+   * - 1
+     - Request port register (with its skid register)
+   * - 2
+     - Same-word combining register. The beat takes its window row and enters
+       its bank queues, or the SRAM address register directly when the queue
+       is empty
+   * - 3
+     - SRAM read
+   * - 4
+     - Read data captured at the macro pins
+   * - 5
+     - Return crossbar, written into the window row
+   * - 6
+     - Retirement of the oldest complete row into the response port register
+   * - 7
+     - Response transfer
+
+A row is held from the cycle in which its beat leaves the combining register
+to the cycle in which it retires, and it can be taken again in that cycle.
+That is four cycles without a conflict, so 32 slots are busy at eight codes a
+cycle, and the window bounds the rate at ``REORDER_DEPTH``/4 codes a cycle.
+``req_ready`` is registered and falls when the skid register fills, as in the
+RTL. Sorted codes step by 0 or +1, clustered codes put each beat of eight in
+one aligned block of 16, and random codes are uniform over 0 to 4,095. Rates
+are counted after the first response and before the last request, over
+20,000 beats with seed 1 (``make -C model cycle``).
 
 .. list-table:: Codes per cycle and latency (cycles)
    :header-rows: 1
@@ -152,83 +183,91 @@ request, over 20,000 beats.
    * - REORDER_DEPTH
      - Sorted
      - Clustered
-     - Random, queue 4
      - Random, queue 8
      - Random, queue 16
      - Latency
    * - 32
-     - 6.40
-     - 6.40
-     - 4.37
-     - 4.37
-     - 4.37
-     - 9
+     - 8.00
+     - 8.00
+     - 4.83
+     - 4.83
+     - 7
    * - 40
      - 8.00
      - 8.00
-     - 5.07
-     - 5.07
-     - 5.07
-     - 9
+     - 5.45
+     - 5.45
+     - 7
    * - 48
      - 8.00
      - 8.00
-     - 5.56
-     - 5.58
-     - 5.58
-     - 9
+     - 5.87
+     - 5.87
+     - 7
    * - 56
      - 8.00
      - 8.00
-     - 5.87
-     - 5.95
-     - 5.95
-     - 9
+     - 6.18
+     - 6.18
+     - 7
    * - 64
      - 8.00
      - 8.00
-     - 6.00
-     - 6.22
-     - 6.22
-     - 9
+     - 6.40
+     - 6.41
+     - 7
    * - 72
      - 8.00
      - 8.00
-     - 6.02
-     - 6.44
-     - 6.44
-     - 9
+     - 6.57
+     - 6.59
+     - 7
    * - 80
      - 8.00
      - 8.00
-     - 6.02
-     - 6.59
-     - 6.61
-     - 9
+     - 6.69
+     - 6.73
+     - 7
    * - 88
      - 8.00
      - 8.00
-     - 6.02
-     - 6.71
-     - 6.75
-     - 9
+     - 6.76
+     - 6.86
+     - 7
    * - 96
      - 8.00
      - 8.00
-     - 6.02
-     - 6.77
-     - 6.87
-     - 9
+     - 6.78
+     - 6.95
+     - 7
 
-The floor of ``REORDER_DEPTH`` is 64 with bank queues of depth 8 or 16. The
-window bounds the rate at depth/5 codes per cycle, so sorted and clustered
-codes need at least 40 slots, and random codes at 64 give 6.22, just above
-the 6.2 that the floor asks for. Queues of depth 4 hold random codes at about
-6.0 at every depth and never reach 6.2, so the queues are 8 deep. Random rates
-vary by about 0.01 between seeds. ``gather_cycle.py --check`` fails when no
-depth reaches the target rate, when the latency exceeds 10 cycles, or when
-sorted or clustered codes fall below 8.0 at or above the floor. It was seen
-to fail with ``--target 7.0``.
+The floor of ``REORDER_DEPTH`` by the Specification's rule is 64 with bank
+queues of depth 8 or 16. At 56 random codes reach 6.18, just under the 6.2
+that the rule asks for, and at 64 they reach 6.40. Sorted and clustered codes
+run at 8.0 from a depth of 32. Over seeds 1 to 8 the random rate at 56 lies
+between 6.17 and 6.20 and reaches 6.2 with seed 6 only, so the floor of 64
+rests on a margin of about 0.02 codes a cycle at 56. At 64 the rate lies
+between 6.40 and 6.44. ``gather_cycle.py --check`` fails when no depth reaches
+the target rate, when the latency exceeds 10 cycles, or when sorted or
+clustered codes fall below 8.0 at or above the floor. It was seen to fail
+with ``--target 7.0``. The model refuses bank queues of fewer than 7 entries,
+because a beat whose eight lanes fall in one bank could then never leave the
+combining register.
+
+An earlier version of the model kept the plan's nine stages, with a separate
+tag stage, a five-cycle slot life and beats that could enter their bank
+queues over several cycles. It gave 5.95 random codes a cycle at 56 and 6.22
+at 64, and a latency of 9 cycles.
+
+``model/test_gather_cycle.py`` compares the model with the RTL transfer by
+transfer. It simulates ``dice_gather`` with the bank model of the testbench
+under Icarus Verilog, feeds it the model's request beats with ``resp_ready``
+at 1, and checks that every request and every response is transferred at the
+same edge, counted from the first request. It runs random codes at depths 32,
+56, 64 and 96 (600 beats each) and sorted and clustered codes at 64 (400
+beats each), and every transfer matches. A model with the plan's five-cycle
+slot life must differ from the RTL on the same streams, and it does (382 of
+400 transfers on 200 random beats). A missing simulator fails the test.
 
 Hash pipeline model
 -------------------
@@ -351,5 +390,7 @@ ingress stop feeding a dictionary as soon as it is cancelled, so up to two
 buffered pages of entries may never reach the hash. For a cancelled
 dictionary the engine's pages are then a prefix of the model's, and its new
 size and unrecorded count are at most the model's. The cycle model has no
-table load, reset or back-pressure. The Murphi models are reduced as listed in
-their sections, and none of them covers BIST, scan or the TAP.
+table load, reset, BIST or ``resp_ready`` back-pressure, and it is compared
+with the RTL only on full-mask beats of codes below 4,096. The Murphi models
+are reduced as listed in their sections, and none of them covers BIST, scan
+or the TAP.

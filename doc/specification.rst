@@ -73,33 +73,114 @@ Units
      - Request port, same-word combining, request crossbar, eight bank
        queues, eight banks, return crossbar, reorder window, response port
 
-Synthesis at full size gives the sizes below (run ``synth-2``).
+Synthesis at full size gives the sizes below (run ``synth-4``, the flow's
+own synthesis of commit ``6f7ea5f``). The engine's figures are its own logic,
+without the four partitions and the nine SRAM macros.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Cells
-     - Cells without the mapper's buffers
+     - Cells without buffers and ties
      - Flip-flops
      - Inferred clock gates
+     - Cell area (um2)
    * - ``dice_gather``
-     - 27,642
-     - 24,725
+     - 30,144
+     - 26,881
      - 4,612
      - 86
+     - 4,005
    * - ``dice_engine``, own logic
-     - 47,925
-     - about 45,000
-     - open
-     - 169
+     - 48,037
+     - 45,336
+     - 17,610
+     - 170
+     - 8,104
 
 The plan estimated 21,000 cells for the partition and about 22,000 for the
-engine's own logic (the specification's estimate is 18,000), and the larger
-counts come from the registers that the architecture needs (credit channels,
-skid buffers at every port, the flop stash and its comparators, and March C-
-controllers that keep every read word), not from added logic. A count is
-corrected, never padded or cut to meet an estimate.
+engine's own logic, against the specification's estimate of 18,000. The
+engine's count is split by unit below, from a synthesis with the same steps
+that keeps each unit as a module (run ``synth-4``). The spine stages are the
+register stages that ``dice_engine`` places between the units and in the
+table broadcast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Cells
+     - Flip-flops
+     - Largest register groups (flip-flops)
+   * - ``dice_ingress``
+     - 3,500
+     - 13,345
+     - 5,513
+     - code distribution queues with their stages (3,194), dictionary buffer
+       (1,024), two copies of the expression program (578), port skid
+       register (515)
+   * - ``dice_expr``
+     - 6,000
+     - 5,592
+     - 401
+     - stage registers
+   * - ``dice_hash``
+     - 6,500
+     - 11,836
+     - 4,331
+     - stash values and codes (1,408), March C- read capture (668), hash
+       queue (544), code word (512)
+   * - ``dice_remap``
+     - 1,500
+     - 2,890
+     - 849
+     - accumulator, broadcast word and March C- read capture (256 each)
+   * - ``dice_egress``
+     - 3,500
+     - 12,566
+     - 5,701
+     - response queues with their stages (2,816), page buffer (1,536), port
+       and skid registers (1,027)
+   * - ``dice_mbist``, ``dice_tap``
+     - 1,000
+     - 631
+     - 163
+     - fail map and TAP data registers
+   * - ``dice_reset_sync``
+     -
+     - 9
+     - 4
+     -
+   * - Spine stages
+     -
+     - 1,597
+     - 742
+     - table broadcast (528)
+   * - Sum, units kept
+     - 22,000
+     - 48,466
+     - 17,704
+     -
+   * - Flat synthesis
+     -
+     - 48,037
+     - 17,610
+     -
+
+The flat synthesis, which the flow uses, optimizes across the unit
+boundaries and ends 429 cells and 94 flip-flops below the sum of the units.
+Its count is the engine's size: 48,037 cells, of which 17,610 are
+flip-flops, 2.7 times the specification's estimate. Ingress, hash and egress
+hold 88% of the flip-flops, with 1.2 to 1.7 further cells per flip-flop
+(enables, queue selects, comparators). The excess over the
+plan comes from the registers that the architecture needs (credit channels
+that are 2S+1 beats deep for S register stages, skid buffers at every port,
+the flop stash and its comparators, and March C- controllers that keep every
+read word), not from added logic. The expression unit and the test logic
+come in under their estimates. A count is corrected, never padded or cut to
+meet an estimate.
 
 Every macro and synchroniser is instantiated through its wrapper
 (``dice_sram``, ``dice_sync``, ``dice_reset_sync``). The RTL has no
@@ -879,8 +960,23 @@ Port budgets
      - 9.5 ns
      - 0.5 ns
 
-Every partition input is registered at its port and every output comes from
-a flip-flop, so a crossing between the levels has a whole cycle. The
+Every partition output comes from a flip-flop, and every partition input
+except ``req_valid`` and ``resp_ready`` is registered at its port. Those two
+drive up to six cells of handshake and occupancy logic, and ``resp_ready``
+also the enables of the response registers' clock gates, within the 364 ps
+inside budget (run ``synth-4``; +26.4 ps and +13.2 ps at SS on the
+``signoff-11`` database). A crossing between the levels therefore has a whole
+cycle, shared by the two budgets.
+
+The engine delivers every partition input at least 30 ps after the mean clock
+arrival at the partition's registers, at every corner. The partition's
+constraints carry this as the inputs' minimum delay, so the partition places
+no hold buffer behind its pins. The partition's view carries each pin's real
+hold constraint, and the engine's hold repair and sign-off meet it. The engine
+also holds the slew at every partition input to 80 ps, the slew at which the
+slow and typical views are characterized (the fast view is characterized at
+10 ps, the safe side for hold). The views' constraints are scalar, so a pin
+driven with a slower edge would be timed optimistically by the view. The
 partition's scan budget comes out of the engine's 1 ns, because a partition
 that passed alone with 40% of the shift period would fail flat timing.
 Flat timing across the hierarchy checks the sums.
@@ -940,13 +1036,13 @@ absorb on random codes.
 
 The floor is the smallest depth at which the reference model's cycle model
 gives at least 6.2 random codes a cycle, and never below 56. The cycle model
-gives 6.22 at 64 and 5.95 at 56, so the floor is 64 (Models document,
-Partition cycle model). Within the floor and 96, the depth whose synthesis
-comes nearest to 21,000 cells is chosen. At 64 the partition already has
-27,642 cells (run ``synth-2``), and no deeper window comes nearer, so the
-depth is 64. The cycle model keeps the plan's nine stages and five-cycle
-slot life. On the RTL, with its four-cycle slot life, the partition
-testbench's ``random`` run measures 6.352 random codes a cycle.
+gives 6.40 at 64 and 6.18 at 56, on the RTL's seven stages and four-cycle
+slot life, so the floor is 64 (Models document, Partition cycle model).
+Within the floor and 96, the depth whose synthesis comes nearest to 21,000
+cells is chosen. At 64 the partition already has 30,144 cells (run
+``synth-4``), and no deeper window comes nearer, so the depth is 64. On the
+RTL the partition testbench's ``random`` run measures 6.352 random codes a
+cycle.
 
 RTL freeze
 ----------

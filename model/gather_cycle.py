@@ -8,7 +8,13 @@ from collections import deque
 
 LANES = 8
 BANKS = 8
-SRAM_TO_RETIRE = 5
+QUEUE_MINIMUM = 7
+
+# Cycles from loading an SRAM address register to retiring its beat: SRAM
+# read, capture at the macro pins, window write, retirement. A beat that reads
+# no bank is seen by retirement one cycle after it takes its row.
+ADDRESS_TO_RETIRE = 4
+ROW_TO_RETIRE = 2
 
 
 def bank_word(code):
@@ -44,6 +50,8 @@ PATTERNS = {"sorted": sorted_codes, "clustered": clustered_codes, "random": rand
 class Partition:
 
     def __init__(self, reorder_depth, queue_depth):
+        if queue_depth < QUEUE_MINIMUM:
+            raise ValueError("a bank queue must take at least %d requests" % QUEUE_MINIMUM)
         self.window_beats = reorder_depth // LANES
         self.queue_depth = queue_depth
 
@@ -51,69 +59,62 @@ class Partition:
     def run(self, beats, offer_interval=1):
         queues = [deque() for _ in range(BANKS)]
         window = deque()
-        port = None
-        tag = None
-        crossbar = None
+        port = deque()
+        combine = None
         accepted = []
         responded = []
         source = 0
         cycle = 0
         while len(responded) < len(beats):
 
+            # Take ready from the skid register as it stood at the last edge
+            request_ready = len(port) < 2
+
             # Retire the oldest beat once every read has reached the window
             if window and window[0]["pending"] == 0 and window[0]["ready"] <= cycle:
                 responded.append((window.popleft()["index"], cycle + 1))
 
-            # Allocate the window and push requests into the bank queues
-            leaves_crossbar = crossbar is None
-            if crossbar is not None:
-                if not crossbar["allocated"] and len(window) < self.window_beats:
-                    crossbar["allocated"] = True
-                    crossbar["ready"] = cycle + SRAM_TO_RETIRE
-                    crossbar["pending"] = 0
-                    window.append(crossbar)
-                if crossbar["allocated"]:
-                    for bank in range(BANKS):
-                        room = self.queue_depth - len(queues[bank]) + 1
-                        while crossbar["requests"][bank] and room > 0:
-                            crossbar["requests"][bank].pop(0)
-                            queues[bank].append(crossbar)
-                            crossbar["pending"] += 1
-                            room -= 1
-                    leaves_crossbar = not any(crossbar["requests"])
+            # Advance the combined beat when its row and every bank queue have room
+            advance = (combine is not None and len(window) < self.window_beats
+                       and all(len(queues[bank]) + combine["lanes"][bank] <= self.queue_depth + 1
+                               for bank in range(BANKS)))
+            if advance:
+                combine["pending"] = sum(len(reads) for reads in combine["requests"])
+                combine["ready"] = cycle + ROW_TO_RETIRE
+                window.append(combine)
+                for bank in range(BANKS):
+                    queues[bank].extend([combine] * len(combine["requests"][bank]))
 
-            # Load the SRAM address registers from the queue heads
+            # Load the SRAM address registers from the queue heads or the bypass
             for bank in range(BANKS):
                 if queues[bank]:
                     entry = queues[bank].popleft()
                     entry["pending"] -= 1
-                    entry["ready"] = max(entry["ready"], cycle + SRAM_TO_RETIRE)
+                    entry["ready"] = max(entry["ready"], cycle + ADDRESS_TO_RETIRE)
 
-            # Move the front stages
-            if leaves_crossbar:
-                crossbar = tag
-                tag = None
-            if tag is None:
-                tag = port
-                port = None
-            if port is None and source < len(beats) and cycle % offer_interval == 0:
-                port = self._tag(source, beats[source])
+            # Move the port and skid registers
+            if combine is None or advance:
+                combine = port.popleft() if port else None
+            if request_ready and source < len(beats) and cycle % offer_interval == 0:
+                port.append(self._combine(source, beats[source]))
                 accepted.append((source, cycle))
                 source += 1
 
             cycle += 1
         return accepted, responded
 
-    # Combine lanes that read the same bank word
-    def _tag(self, index, codes):
+    # Combine lanes that read the same bank word, and count the lanes of each bank
+    def _combine(self, index, codes):
         requests = [[] for _ in range(BANKS)]
+        lanes = [0] * BANKS
         for code in codes:
             if code >> 12:
                 continue
             bank, word = bank_word(code)
+            lanes[bank] += 1
             if word not in requests[bank]:
                 requests[bank].append(word)
-        return {"index": index, "requests": requests, "allocated": False}
+        return {"index": index, "requests": requests, "lanes": lanes}
 
 
 # Count codes per cycle after the first response and before the last request
@@ -171,7 +172,7 @@ def main():
     parser.add_argument("--target", type=float, default=6.2)
     arguments = parser.parse_args()
     depths = list(range(32, 97, 8))
-    queue_depths = sorted({4, 8, 16, arguments.queue_depth})
+    queue_depths = sorted({8, 16, arguments.queue_depth})
     rows = sweep(depths, queue_depths, arguments.beats, arguments.seed)
 
     # Print the table

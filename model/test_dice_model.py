@@ -470,12 +470,12 @@ def bench_cases():
 @test
 def cycle_model_bounds():
     import gather_cycle
-    assert gather_cycle.latency(64, 8) == 9
-    assert gather_cycle.measure(32, 8, "sorted", 1000) == 32 / 5
-    assert gather_cycle.measure(40, 8, "sorted", 1000) == 8.0
-    assert gather_cycle.measure(40, 8, "clustered", 1000) == 8.0
+    assert gather_cycle.latency(64, 8) == 7
+    assert abs(gather_cycle.measure(24, 8, "sorted", 1000) - 24 / 4) < 0.01
+    assert gather_cycle.measure(32, 8, "sorted", 1000) == 8.0
+    assert gather_cycle.measure(32, 8, "clustered", 1000) == 8.0
     for depth in (32, 64, 96):
-        assert gather_cycle.measure(depth, 8, "random", 1000) <= depth / 5
+        assert gather_cycle.measure(depth, 8, "random", 1000) <= depth / 4
 
 
 def main():

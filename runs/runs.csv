@@ -39,7 +39,7 @@ ects-5,e6fb377,dice_engine,clock tree,1.3,0.0,5.1,,,86758,,SRAM clocks from twin
 signoff-8,64c789a,dice_gather,sign-off,-3.7,,6.9,0,0,5093,37296,SIGNOFF OPEN: 26 passed; open ir (0.695%/0.654%) slack (-3.7 ps func and bist on 2 endpoints; shift passes) electrical (97 slew pins at SS; port buffers pass); database of route-2
 egrt-2,7694994,dice_engine,global route,-1.8,-4.1,9.9,4 (first route; left to detailed routing),not run,86887,,views of the routed partition before its ECO; 8 clock NDRs dropped by the router against congestion
 own-3,64c789a,dice_gather,own checks (partition only),,,,,,,,on the signoff-8 database with the scripts run directly: scan shift through 8 chains passes; utilization 55.2% and outline pass; skew 80.4 ps at SS fails by 0.4 ps; 53.6 ps at FF passes
-eroute-2,7694994,dice_engine,detailed route,,,,,8,,,"12 iterations at 12 threads in 2 h 8 min (rerun from egrt-2 after the first run ended with the session; the same counts: 26409, 4126, 2506, then 88, 19, 17, 17 and 8 from the eighth iteration on; peak 28 GB); 8 left: 4 metal spacing on M4 where one hash way's code_rdata[0] passes the next way's SRAM (x 108.8 and 130.5 um, y 193.1 um), 4 on M2, M4 and M5 where core_clk and scan_in[23] run against partition 0's east edge at the die's south edge (135.1, 0.2 um); eroute-1 left 43"
+eroute-2,7694994,dice_engine,detailed route,,,,,8,,,"12 iterations at 12 threads in 2 h 8 min (rerun from egrt-2 after the first run ended with the session; the same counts: 26409, 4126, 2506, then 88, 19, 17, 17 and 8 from the eighth iteration on; peak 28 GB); 8 left (drt_violations.rpt): 2 metal spacing on M4 where one hash way's code_rdata[0] passes the next way's SRAM (x 108.8 and 130.5 um, y 193.1 um), 6 on M2, M4 and M5 where core_clk and scan_in[23] run against partition 0's east edge at the die's south edge (135.1, 0.2 um); eroute-1 left 43"
 vt-1,working tree on 60a3b88 (script as committed in ef314a2),dice_gather,"Vt ECO trial on 6_4_eco (setup at SS alone, hold at FF alone)",5.5,0.0,6.9,,,,,"flow/scripts/eco_vt.tcl on the signoff-8 ECO database: -3.7 ps (TNS -4.5) before, the same figure that sign-off read; 17 cells on the 2 paths under the 3 ps margin one flavour faster, no net routed again; FF hold 6.9 ps in func and shift before and after, no swap undone. A session with SS and FF loaded read the same database at -6.6 ps (resp_ready into pending[4]), which is why each step loads one corner"
 eco2-2,60a3b88,dice_gather,"second ECO (trial, scratch build folder)",3.8,0.0,8.8,allowed (15 rounds),0,,,"not taken: from the signoff-8 ECO database at 3 threads in 1 h 48 min; slew sizing (44 steps, up to BUFx24) and 2 split nets left 21 slew pins (97 before); 148 cells changed, 1900 nets dropped, but the detailed route worked on every net again (0 violations); func setup +3.8 ps at SS, hold +8.8 ps at FF, shift setup -36.9 ps on 275 endpoints (scan_en into u_march SE pins; +3.3 ps on the same endpoint before), each read with one corner loaded"
 evt-1,ef314a2,dice_engine,"Vt ECO on the detailed route, two steps (setup at SS, hold undo at FF)",3.2,0.0,-11.6,,8,,,"from eroute-2 (-33.4 ps, TNS -136.4 at SS alone): 158 cells one flavour faster on 20 paths under 3 ps; at FF alone hold -11.6 ps before and after (u_egress.page_data[1017] to page_data[767]/SI, 83 ps of clock skew between the two), 2 swaps undone, which left setup -1.1 ps; final database, GDS and sign-off signoff-10 (stopped) made from it"
@@ -49,5 +49,7 @@ evt-2,caa8b61,dice_engine,"Vt ECO on the detailed route, three steps",3.2,0.0,2.
 signoff-9,ef314a2,dice_gather,sign-off,3.3,,6.9,0,0,,37296,"SIGNOFF FAIL only because nothing failed under the pending row for slack: every slack item passes in func, shift and bist at SS, TT and FF (setup +5.5 ps in func and bist and +3.3 ps in shift at SS, hold +6.9 ps at FF); open ir and electrical as in signoff-8; database of vt-1 (final stage 6_6_vt)"
 signoff-11,caa8b61,dice_gather,sign-off,3.3,,6.9,0,0,5093,37296,"SIGNOFF OPEN: 27 passed; open ir (0.695%/0.654%, 51.0 mW) and electrical (97 slew pins at SS, worst 377 ps) only; slack passes in every mode and corner (setup +5.5 ps func and bist, +3.3 ps shift at SS; hold +6.9 ps at FF); the same database as signoff-9, with the stale pending row for slack removed"
 signoff-12,caa8b61,dice_engine,sign-off,3.2,,2.2,,1011,12123,70906,"SIGNOFF FAIL only because nothing failed under the pending row for slack: every slack item passes in func, shift and bist at SS, TT and FF (setup +3.2 ps at SS, hold +2.2 ps at FF, +5.4 ps at TT); 22 passed (lvs, macros, constrained, sdc, exceptions, crossings, equiv, power, gatesim among them); open routing (6 spacing), ir (2.05%/2.12% at 268.6 mW), drc (M4.W.3, 1011 markers near (97, 351) um), clocks (port skew 93.0 ps at SS on 30 port registers, clock slew 135 ps at TT on 28 pins), electrical (121 slew pins at SS, worst 2.59 ns on the test_mode tree), levels; database of evt-2 with the partition of signoff-11; 52 min at 8 jobs"
-own-4,caa8b61,both,own checks (make own-checks),-54.6,,-2.8,,,,,"on the final databases of signoff-11 and signoff-12: scan shift passes at both levels (8 chains; 38 chains on the engine with the partitions' final netlists, 17 min), BIST through the TAP done after 25,248 cycles with a clear fail map, utilization (partition 63.0%, engine 80.4%), starting utilization 55.2% and outline 1.390:1 pass; SLVT share 0.98% (partition) and 1.33% (engine) of cells on the final databases, scripts/slvt_share.tcl run directly, passes; partition skew 80.4 ps at SS fails by 0.4 ps (53.6 ps at FF passes); engine sink spread 413.8 ps at SS and 265.6 ps at FF fails; flat timing fails: SS func and bist setup -54.6 ps on 59 endpoints, all on crossings from the engine into the partitions, SS shift -12.5 ps on 1 (scan_en into a TCK flop), FF hold -2.8 ps on 6, skew 172.9 ps at SS and 137.8 ps at FF through the hierarchy, 83.5 ps inside partition 2 at SS"
+own-4,caa8b61,both,own checks (make own-checks),-54.6,,-2.8,,,,,"on the final databases of signoff-11 and signoff-12: scan shift passes at both levels (8 chains; 38 chains on the engine with the partitions' final netlists, 17 min), BIST through the TAP done after 25,248 cycles with a clear fail map, utilization (partition 63.0%, engine 80.4%), starting utilization 55.2% and outline 1.390:1 pass; SLVT share 0.98% (partition) and 1.33% (engine) of cells on the final databases, scripts/slvt_share.tcl run directly, passes; partition skew 80.4 ps at SS fails by 0.4 ps (53.6 ps at FF passes); engine sink spread 413.8 ps at SS and 265.6 ps at FF fails; flat timing fails: SS func and bist setup -54.6 ps on 59 endpoints, all on crossings from the engine into the partitions, SS shift -12.5 ps on 1 (scan_in[28] into partition 2's scan_in[6], where a hold buffer takes 727 ps, ending at g_bank[6].u_bank.table_data[31]/SI), FF hold -2.8 ps on 6, skew 172.9 ps at SS and 137.8 ps at FF through the hierarchy, 83.5 ps inside partition 2 at SS"
 signoff-13,caa8b61,dice_engine,sign-off,3.2,,2.2,,1011,12123,70906,"SIGNOFF OPEN: 23 passed; open routing, ir, drc, clocks, electrical and levels, each under its pending row with the figures of signoff-12, which this run repeats on the same database; slack, lvs and macros pass; 47 min at 12 jobs"
+synth-4,6f7ea5f,dice_engine,synthesis (flat and units kept),,,,,,8104,48050,"48,037 cells and 17,610 flip-flops without the 13 macro and partition instances, netlist identical to signoff-13's; units kept: 48,466 cells and 17,704 flip-flops (ingress 13,345/5,513, expr 5,592/401, hash 11,836/4,331, remap 2,890/849, egress 12,566/5,701, mbist 262/51, tap 369/112, spine stages 1,597/742); partition port logic: req_valid and resp_ready reach 9 registers each through up to 6 cells, 249.0 and 255.7 ps from the pin on the signoff-11 database (+26.4 and +13.2 ps at SS)"
+synth-4,6f7ea5f,dice_gather,synthesis,,,,,,4005,30152,"as synth-3: 30,144 cells without the 8 banks, 4,612 flip-flops, 86 clock gates"

@@ -28,7 +28,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Budget the ports, counting from the mean clock arrival at the registers. The
-# engine takes 60% of the period outside, and every port is registered here.
+# engine takes 60% of the period outside. Every port is registered here except
+# req_valid and resp_ready, whose handshake logic fits the 40% inside.
 set outside [at_mean_arrival core_clk]
 set port_budget [expr {0.6 * $period}]
 

@@ -24,7 +24,7 @@ Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator,
 | BIST through the TAP | passes on the final netlists | done after 25,248 cycles, fail map clear | `own-4` |
 | Partition outline | about 1.4:1 at 54% starting utilization | 135.11 x 97.20 um (1.39:1), 55.2% at the scan swap, 63.0% routed | `signoff-11`, `own-4` |
 | Partition cells | 21,000 planned | 30,144 synthesized, 37,296 routed | `signoff-11` |
-| Engine cells, own logic | 18,000 planned, ceiling 36,000 | 47,999 (size check allows 54,000 logic cells) | `synth-3` |
+| Engine cells, own logic | 18,000 planned, ceiling 36,000 | 48,037 cells and 17,610 flip-flops (45,336 without buffers and ties; the size check allows 54,000) | `synth-4` |
 | Coverage, lines and branches | at least 90% each | partition 100% and 100%, engine 100% and 100% | `signoff-1`, `signoff-5` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 20 of 20, engine 27 of 30 and 20 of 20 | `signoff-1`, `signoff run --only mutants` |
 | Sign-off | SIGNOFF PASS at every level | partition OPEN in ir and electrical (`signoff-11`); engine OPEN in routing, drc, ir, clocks, electrical and levels, with slack, lvs and macros passing (`signoff-13`; the same figures in `signoff-12`); every miss in [signoff/pending](signoff/pending) | `signoff-11`, `signoff-13` |
