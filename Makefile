@@ -16,7 +16,7 @@ OPENROAD = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RUNTIME) openroad -no_ini
 json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 json_macros = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(1))
 
-.PHONY: flat-timing flat-timing-fault ir-maps ir-maps-gather ir-maps-engine ir-map-fault gather-image engine-image own-checks own-faults scan-shift scan-shift-fault bist-tap bist-tap-fault layout layout-fault skew skew-fault signoff signoff-gather signoff-engine gather-cts gather-grt gather-route gather-final xprop xprop-fault slvt slvt-fault all synth floorplan place libs gather-synth gather-floorplan gather-place engine-synth \
+.PHONY: ir-entry ir-entry-fault flat-timing flat-timing-fault ir-maps ir-maps-gather ir-maps-engine ir-map-fault gather-image engine-image own-checks own-faults scan-shift scan-shift-fault bist-tap bist-tap-fault layout layout-fault skew skew-fault signoff signoff-gather signoff-engine gather-cts gather-grt gather-route gather-final xprop xprop-fault slvt slvt-fault all synth floorplan place libs gather-synth gather-floorplan gather-place engine-synth \
 	test test-gather test-engine mutants mutants-gather mutants-engine ci ci-flow ci-flow-fault early early-gather early-engine model \
 	check-floorplan check-floorplan-fault clean-gather clean-engine
 
@@ -308,6 +308,14 @@ ir-maps-engine: $(SIGNOFF_OUT)/dice_engine/ir/VDD.voltage.csv
 	python3 scripts/ir_map/ir_map.py --step 2 --scale 3 --ground $(SIGNOFF_OUT)/dice_engine/ir/VSS.voltage.csv $(OWN)/ir/dice_engine_virus_VSS.png
 ir-map-fault:
 	tests/faults/ir_map.sh $(OWN)/ir_map-fault
+
+# Where each partition's current enters the engine's grid in the command's IR
+# run, and the drop layer by layer (runs/ir-2.rst)
+ir-entry: $(SIGNOFF_OUT)/dice_engine/ir/VDD.voltage.csv
+	python3 scripts/ir_map/ir_entry.py $(SIGNOFF_OUT)/dice_engine/ir --def $(ENGINE)/6_final.def \
+	  --lef $(ENGINE_VIEWS)/dice_gather.lef --own $(SIGNOFF_OUT)/dice_gather/ir
+ir-entry-fault:
+	tests/faults/ir_entry.sh $(OWN)/ir_entry-fault
 
 skew-fault: $(GATHER)/5_place.odb $(GATHER)/6_1_cts.odb
 	tests/faults/clock_skew.sh $(GATHER)/5_place.odb $(GATHER)/6_1_cts.odb $(OWN)/skew-fault
