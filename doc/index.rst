@@ -8,6 +8,9 @@ its gather partition.
   resets, test, floorplan, clocking and budgets.
 * `Interface <interface.rst>`_ gives the ports, beat formats, stream rules
   and registers of the engine and the partition.
+* `Integration <integration.rst>`_ gives the outline, pins, fabric bands,
+  clocks, budgets, resets, test, power and views that you need to place the
+  engine.
 * `Models <models.rst>`_ gives the protocol models, the cycle model and
   their results.
 * `Design review <design_review.rst>`_ lists the faults found in the plan,

@@ -852,7 +852,7 @@ Engine
 The engine's outline grows with the partition's. Each row holds two
 partitions with a channel of 180 sites (9.72 um) between them, so the engine
 is 2 x 135.108 + 9.72 = 279.94 um wide. The east partitions snap to the
-track grid, which leaves 9.76 um. The spine between the rows is 638 rows
+track grid, which leaves 9.612 um. The spine between the rows is 638 rows
 (172.26 um) high, because the hash value macros are 166.6 um tall and keep
 2.8 um at each end, and a channel of 36 rows (9.72 um) separates it from each
 row, so the engine is 2 x 97.20 + 2 x 9.72 + 172.26 = 386.10 um high. The
@@ -889,7 +889,7 @@ the M6 bands clear in the channels. M8 and M9 carry only power.
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-Supply bumps stand on a 50 um lattice centred on the die. On an outline of
+Supply bumps stand on a 50 um lattice centred on the die. On an outline
 of 279.94 x 386.10 um that gives 5 columns and 7 rows. A bump is VDD where
 its lattice indices, counted from the centre, add to an even number and VSS
 elsewhere, which makes 17 VDD and 18 VSS bumps. Because the lattice is

@@ -53,3 +53,4 @@ own-4,caa8b61,both,own checks (make own-checks),-54.6,,-2.8,,,,,"on the final da
 signoff-13,caa8b61,dice_engine,sign-off,3.2,,2.2,,1011,12123,70906,"SIGNOFF OPEN: 23 passed; open routing, ir, drc, clocks, electrical and levels, each under its pending row with the figures of signoff-12, which this run repeats on the same database; slack, lvs and macros pass; 47 min at 12 jobs"
 synth-4,6f7ea5f,dice_engine,synthesis (flat and units kept),,,,,,8104,48050,"48,037 cells and 17,610 flip-flops without the 13 macro and partition instances, netlist identical to signoff-13's; units kept: 48,466 cells and 17,704 flip-flops (ingress 13,345/5,513, expr 5,592/401, hash 11,836/4,331, remap 2,890/849, egress 12,566/5,701, mbist 262/51, tap 369/112, spine stages 1,597/742); partition port logic: req_valid and resp_ready reach 9 registers each through up to 6 cells, 249.0 and 255.7 ps from the pin on the signoff-11 database (+26.4 and +13.2 ps at SS)"
 synth-4,6f7ea5f,dice_gather,synthesis,,,,,,4005,30152,"as synth-3: 30,144 cells without the 8 banks, 4,612 flip-flops, 86 clock gates"
+eintegration-1,caa8b61,dice_engine,"insertion delay and M6 bands (STA one corner a session, GDS)",,,,,,,,"on the final database of evt-2 with its extracted wires, func constraints, 5% OCV, propagated clocks: core_clk mean at the engine's 17,498 flip-flops 588.3 / 441.9 / 360.6 ps at SS / TT / FF (range 451.3-702.8 at SS), at the partitions' clock pins 246.6-329.0 ps at SS, at partition registers (pin plus the view's tree path) 487.5-653.3 ps at SS, at the 9 engine SRAMs 524.6-636.2 ps at SS; tck mean 405.4 / 306.8 / 251.5 ps; the six fabric bands are free of M6 across the die with 0.1 um to spare at each edge and hold 1,011 M6 tracks (168 or 169 each); the means agree with signoff-13"
