@@ -17,7 +17,7 @@ json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 json_macros = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(1))
 
 .PHONY: ir-entry ir-entry-fault flat-timing flat-timing-fault ir-maps ir-maps-gather ir-maps-engine ir-map-fault gather-image engine-image own-checks own-faults scan-shift scan-shift-fault bist-tap bist-tap-fault layout layout-fault skew skew-fault signoff signoff-gather signoff-engine gather-cts gather-grt gather-route gather-final xprop xprop-fault slvt slvt-fault all synth floorplan place libs gather-synth gather-floorplan gather-place engine-synth \
-	test test-gather test-engine mutants mutants-gather mutants-engine ci ci-flow ci-flow-fault early early-gather early-engine model \
+	test test-gather test-engine mutants mutants-gather mutants-engine coverage coverage-gather coverage-engine ci ci-flow ci-flow-fault early early-gather early-engine model \
 	check-floorplan check-floorplan-fault clean-gather clean-engine
 
 all: place engine-synth
@@ -82,10 +82,15 @@ $(GATHER)/6_1_cts.odb: $(GATHER)/5_place.odb flow/scripts/cts.tcl flow/scripts/b
 	@echo "cts: dice_gather"
 	$(GATHER_BACK_ENV) STAGE_IN=5_place $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(GATHER)/logs/6_1_cts.log
 
+# The M5 straps every 1.8 um leave about 110 overflowed global routing tiles
+# in the partition's centre above the middle banks after 50 rounds (the cells
+# already sit at the placer's lowest density there), so global routing stops
+# after 15 rounds and leaves them to detailed routing, as at the engine
+GATHER_GRT_ROUNDS = 15
 gather-grt: $(GATHER)/6_2_grt.odb
 $(GATHER)/6_2_grt.odb: $(GATHER)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/shift.tcl
 	@echo "global route: dice_gather"
-	$(GATHER_BACK_ENV) STAGE_IN=6_1_cts $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(GATHER)/logs/6_2_grt.log
+	$(GATHER_BACK_ENV) GRT_ALLOW_CONGESTION=$(GATHER_GRT_ROUNDS) STAGE_IN=6_1_cts $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(GATHER)/logs/6_2_grt.log
 
 gather-route: $(GATHER)/6_3_route.odb
 $(GATHER)/6_3_route.odb: $(GATHER)/6_2_grt.odb flow/scripts/drt.tcl
@@ -172,6 +177,15 @@ engine-image: $(ENGINE)/reports/routed.png
 $(ENGINE)/reports/routed.png: $(ENGINE)/6_final.gds flow/gds/image.py
 	GDS=$< IMAGE=$@ WIDTH=1000 HEIGHT=1379 $(PYTHON_EXE) flow/gds/image.py
 
+# Engine floorplan picture, from its GDS (doc/img/dice_engine_floorplan.png)
+.PHONY: engine-floorplan-image
+engine-floorplan-image: $(ENGINE)/reports/floorplan.png
+$(ENGINE)/reports/floorplan.png: $(ENGINE)/6_final.gds flow/gds/floorplan.py
+	@mkdir -p $(@D)
+	GDS=$< IMAGE=$@ WIDTH=800 \
+	  MACRO_LEFS="$(foreach macro,$(filter-out dice_gather,$(ENGINE_MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef) $(ENGINE_VIEWS)/dice_gather.lef" \
+	  $(PYTHON_EXE) flow/gds/floorplan.py
+
 # Engine
 ENGINE_FILES = $(call json_files,design.json)
 ENGINE_MACROS = $(call json_macros,design.json)
@@ -217,6 +231,13 @@ mutants-gather:
 	signoff run -j $(THREADS) signoff/dice_gather.toml --only mutants --out $(BUILD)/signoff-ci/dice_gather-mutants
 mutants-engine:
 	signoff run -j $(THREADS) signoff/dice_engine.toml --only mutants --out $(BUILD)/signoff-ci/dice_engine-mutants
+
+# Line and branch coverage of both benches, from RTL freeze on
+coverage: coverage-gather coverage-engine
+coverage-gather:
+	signoff run -j $(THREADS) signoff/dice_gather.toml --only coverage --out $(BUILD)/signoff-ci/dice_gather-coverage
+coverage-engine:
+	signoff run -j $(THREADS) signoff/dice_engine.toml --only coverage --out $(BUILD)/signoff-ci/dice_engine-coverage
 
 # Partition flow through placement, failing on any SDC name that matched nothing
 ci-flow: gather-place
@@ -269,8 +290,8 @@ signoff-engine: engine-final
 
 # Own checks on the final netlists and databases
 OWN = $(BUILD)/own-checks
-own-checks: scan-shift bist-tap layout skew flat-timing
-own-faults: scan-shift-fault bist-tap-fault layout-fault skew-fault flat-timing-fault
+own-checks: scan-shift bist-tap layout skew flat-timing engine-ir-own
+own-faults: scan-shift-fault bist-tap-fault layout-fault skew-fault flat-timing-fault engine-ir-own-fault
 
 scan-shift: $(GATHER)/6_final.v $(ENGINE)/6_final.v
 	scripts/scan_shift/run.sh --level dice_gather --netlist $(GATHER)/6_final.v \
@@ -317,6 +338,20 @@ ir-entry: $(SIGNOFF_OUT)/dice_engine/ir/VDD.voltage.csv
 ir-entry-fault:
 	tests/faults/ir_entry.sh $(OWN)/ir_entry-fault
 
+# The engine's own static drop check, with each partition's current drawn
+# where the partition's own run draws it (runs/ir-3.rst). The database is not
+# a prerequisite, so make never rebuilds a stage for the check; the script
+# fails when it is missing.
+.PHONY: engine-ir-own engine-ir-own-fault
+ENGINE_IR_INPUTS = $(SIGNOFF_OUT)/dice_engine/ir/VDD.tcl $(SIGNOFF_OUT)/dice_gather/ir/VDD.current.csv
+engine-ir-own: $(ENGINE_IR_INPUTS)
+	@mkdir -p $(OWN)/engine_ir
+	ENGINE_IR_ODB=$(ENGINE)/6_final.odb ENGINE_IR_SETUP=$(SIGNOFF_OUT)/dice_engine/ir ENGINE_IR_OWN=$(SIGNOFF_OUT)/dice_gather/ir \
+	  ENGINE_IR_LIMITS=signoff/dice_engine.limits.toml ENGINE_IR_OUT=$(OWN)/engine_ir \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/ir_map/engine_ir.tcl 2>&1 | tee $(OWN)/engine_ir/engine_ir.log
+engine-ir-own-fault: $(ENGINE_IR_INPUTS)
+	tests/faults/engine_ir.sh $(OWN)/engine_ir-fault $(ENGINE)/6_final.odb $(SIGNOFF_OUT)/dice_engine/ir $(SIGNOFF_OUT)/dice_gather/ir
+
 skew-fault: $(GATHER)/5_place.odb $(GATHER)/6_1_cts.odb
 	tests/faults/clock_skew.sh $(GATHER)/5_place.odb $(GATHER)/6_1_cts.odb $(OWN)/skew-fault
 
@@ -346,21 +381,40 @@ model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/models
 
 # Continuous integration
-CI_STEPS = libs test-gather test-engine mutants-gather mutants-engine ci-flow ci-flow-fault early-gather engine-synth early-engine \
-	check-floorplan check-floorplan-fault xprop xprop-fault slvt slvt-fault partition-master-fault
+# The sign-off command's source checks take all threads but one, and the
+# flow and the single-threaded checks run beside them on the last one, so
+# that both lanes together stay within THREADS. Each step's output goes to
+# its own log, and a failed step prints the end of it.
+CI_SOURCE_STEPS = test-gather test-engine mutants-gather mutants-engine
+CI_FLOW_STEPS = libs ci-flow ci-flow-fault early-gather engine-synth early-engine check-floorplan check-floorplan-fault \
+	xprop xprop-fault slvt slvt-fault partition-master-fault coverage-gather coverage-engine
+CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
+CI_SOURCE_THREADS = $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
+CI_LOGS = $(BUILD)/ci-logs
+
+define ci_lane
+for step in $(1); do \
+  echo "ci: $$step started"; begin=$$SECONDS; \
+  if $(MAKE) --no-print-directory THREADS=$(2) $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+    echo "ci: $$step passed in $$((SECONDS - begin)) s"; echo $$step >> $(CI_LOGS)/passed; \
+  else \
+    echo "ci: $$step FAILED in $$((SECONDS - begin)) s, the end of $(CI_LOGS)/$$step.log:"; \
+    tail -n 30 $(CI_LOGS)/$$step.log | sed 's/^/ci:   /'; echo $$step >> $(CI_LOGS)/failed; \
+  fi; \
+done
+endef
+
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED"; \
-	  fi; \
-	done; \
-	test -z "$$failures" || echo "ci: failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && touch $(CI_LOGS)/passed $(CI_LOGS)/failed
+	@echo "ci: $(words $(CI_SOURCE_STEPS)) source steps on $(CI_SOURCE_THREADS) threads beside $(words $(CI_FLOW_STEPS)) flow steps on 1"
+	@begin=$$SECONDS; \
+	( $(call ci_lane,$(CI_SOURCE_STEPS),$(CI_SOURCE_THREADS)) ) & sources=$$!; \
+	( $(call ci_lane,$(CI_FLOW_STEPS),1) ) & flow=$$!; \
+	wait $$sources; wait $$flow; \
+	passed=$$(wc -l < $(CI_LOGS)/passed); failed=$$(wc -l < $(CI_LOGS)/failed); \
+	test $$failed -eq 0 || echo "ci: failed: $$(tr '\n' ' ' < $(CI_LOGS)/failed)"; \
+	echo "$$passed passed, $$failed failed in $$((SECONDS - begin)) s"; \
+	test $$failed -eq 0 -a $$((passed + failed)) -eq $(words $(CI_STEPS))
 
 clean-gather:
 	rm -rf $(GATHER)

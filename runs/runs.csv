@@ -54,3 +54,8 @@ signoff-13,caa8b61,dice_engine,sign-off,3.2,,2.2,,1011,12123,70906,"SIGNOFF OPEN
 synth-4,6f7ea5f,dice_engine,synthesis (flat and units kept),,,,,,8104,48050,"48,037 cells and 17,610 flip-flops without the 13 macro and partition instances, netlist identical to signoff-13's; units kept: 48,466 cells and 17,704 flip-flops (ingress 13,345/5,513, expr 5,592/401, hash 11,836/4,331, remap 2,890/849, egress 12,566/5,701, mbist 262/51, tap 369/112, spine stages 1,597/742); partition port logic: req_valid and resp_ready reach 9 registers each through up to 6 cells, 249.0 and 255.7 ps from the pin on the signoff-11 database (+26.4 and +13.2 ps at SS)"
 synth-4,6f7ea5f,dice_gather,synthesis,,,,,,4005,30152,"as synth-3: 30,144 cells without the 8 banks, 4,612 flip-flops, 86 clock gates"
 eintegration-1,caa8b61,dice_engine,"insertion delay and M6 bands (STA one corner a session, GDS)",,,,,,,,"on the final database of evt-2 with its extracted wires, func constraints, 5% OCV, propagated clocks: core_clk mean at the engine's 17,498 flip-flops 588.3 / 441.9 / 360.6 ps at SS / TT / FF (range 451.3-702.8 at SS), at the partitions' clock pins 246.6-329.0 ps at SS, at partition registers (pin plus the view's tree path) 487.5-653.3 ps at SS, at the 9 engine SRAMs 524.6-636.2 ps at SS; tck mean 405.4 / 306.8 / 251.5 ps; the six fabric bands are free of M6 across the die with 0.1 um to spare at each edge and hold 1,011 M6 tracks (168 or 169 each); the means agree with signoff-13"
+ir-2,caa8b61,dice_engine,IR entry analysis (scripts/ir_map/ir_entry.py on the command's IR folder of signoff-13),,,,,,,,"the command feeds each partition's 72.84 mA a rail at the midpoints of its 18 M6 pin shapes, tied to one node; the layout lands 882 via arrays a rail and partition; of the 14.4 mV at partition 1: 6.1-7.8 mV bumps to the column over M9/M8, 1.2-2.9 mV down V7/M7/V6, 4.8-6.7 mV on M6 into the node; no grid change justified by the layout"
+ir-3,caa8b61,dice_engine,own IR check (scripts/ir_map/engine_ir.tcl) on the database of signoff-12,,,,,,,,"partition current at its 1,008 pin vias a rail as in its own run: VDD 2.233% (15.63 mV, partition 1's south-east corner 275.0, 2.0 um), VSS 1.347%; even over the 882 landings: 1.807% / 1.125%; at the 18 midpoints it reproduces the command to 1 uV (2.052% / 2.123%); fault case fails on 4 bad inputs"
+drc-1,caa8b61,dice_engine,drc diagnosis (three trials of --only drc on copies),,,,,,,,"all 1,011 M4.W.3 markers are edges of the partition's bank-grid M4 landing pads inside the empty fakeram7_256x32 cells; the SRAM's LEF under [[macro]] and its master in the engine database leave the same 1,011 (5,361 s at -j 2); the partition's own run judges the pads with the SRAM pins and passes"
+eclock-1,caa8b61,dice_engine,clock tree analysis and trial from 5_place,,,,,,,,"the 30 early port registers sit on leaf nets shared with long-wire buffers, which balance_clock_leaves skips (config_program at 535 ps against 617-643 ps at SS); the TT slew of 135 ps comes from a leaf buffer 25 um from its flops; trial with split and centred leaves: earliest engine flop 559.7 -> 634.0 ps, estimated rdata_q slew 49.1 -> 27.4 ps at placement parasitics"
+eviews-1,caa8b61,dice_engine,engine hand-off views (make engine-views on a copy),,,,,,,,"LEF, Liberty at SS/TT/FF one corner a session, netlist, SPEF, SDC per mode in about 4 min; SS view against the engine on the ten worst ports: inputs -8.4 to +27.8 ps, outputs +39.8 to +41.8 ps optimistic, because write_timing_model carries no derate; the FF view's maximum insertion delay leaves out the partitions' own tree"

@@ -26,6 +26,13 @@ IR_DIR = $(BUILD)/engine-flow/ir
 
 .PHONY: gather-views engine-floorplan engine-place gather-ir engine-ir
 
+# The engine holds the slew at every partition input to GATHER_PIN_SLEW_PS,
+# the slew at which the slow and typical views are characterized; the fast
+# view takes a sharp 10 ps, which is the safe side for hold.
+GATHER_PIN_SLEW_PS = 80
+view_slew = $(if $(filter FF,$(1)),10,$(GATHER_PIN_SLEW_PS))
+VIEW_SLEW_ENV = VIEW_INPUT_SLEW_PS=$(call view_slew,$*) VIEW_MAX_SLEW_PS=$(GATHER_PIN_SLEW_PS)
+
 # Views of the routed partition, one session a corner. The slow corner's
 # session writes the LEF too; the LEF takes the Liberty's time, so that
 # stages made after the views do not count as older than it.
@@ -34,7 +41,7 @@ gather-views: $(ENGINE_VIEWS)/dice_gather.lef $(foreach corner,$(VIEW_CORNERS),$
 $(ENGINE_VIEWS)/dice_gather_%.lib: $(GATHER)/6_final.odb flow/dice_engine/gather_views.tcl $(GATHER_SDC)
 	@mkdir -p $(GATHER)/logs
 	@echo "views: dice_gather $*"
-	GATHER_DB=$< SPEF=$(GATHER)/6_final.spef VIEWS=$(ENGINE_VIEWS) CORNER=$* SDC=$(GATHER_SDC) CLOCK_PORTS=core_clk VIEW_FREE_PORTS="test_mode scan_en scan_in[*]" \
+	GATHER_DB=$< SPEF=$(GATHER)/6_final.spef VIEWS=$(ENGINE_VIEWS) CORNER=$* SDC=$(GATHER_SDC) CLOCK_PORTS=core_clk VIEW_FREE_PORTS="test_mode scan_en scan_in[*]" $(VIEW_SLEW_ENV) \
 		$(OPENROAD) flow/dice_engine/gather_views.tcl 2>&1 | tee $(GATHER)/logs/views_$*.log
 
 $(ENGINE_VIEWS)/dice_gather.lef: $(ENGINE_VIEWS)/dice_gather_SS.lib
@@ -43,7 +50,7 @@ $(ENGINE_VIEWS)/dice_gather.lef: $(ENGINE_VIEWS)/dice_gather_SS.lib
 $(ENGINE_CTS_VIEWS)/dice_gather_%.lib: $(GATHER)/6_3_route.odb $(GATHER)/6_3_route.spef flow/dice_engine/gather_views.tcl $(GATHER_SDC)
 	@mkdir -p $(GATHER)/logs
 	@echo "routed views: dice_gather $*"
-	GATHER_DB=$< SPEF=$(GATHER)/6_3_route.spef VIEWS=$(ENGINE_CTS_VIEWS) CORNER=$* SDC=$(GATHER_SDC) CLOCK_PORTS=core_clk VIEW_FREE_PORTS="test_mode scan_en scan_in[*]" \
+	GATHER_DB=$< SPEF=$(GATHER)/6_3_route.spef VIEWS=$(ENGINE_CTS_VIEWS) CORNER=$* SDC=$(GATHER_SDC) CLOCK_PORTS=core_clk VIEW_FREE_PORTS="test_mode scan_en scan_in[*]" $(VIEW_SLEW_ENV) \
 		$(OPENROAD) flow/dice_engine/gather_views.tcl 2>&1 | tee $(GATHER)/logs/views_route_$*.log
 
 $(ENGINE_CTS_VIEWS)/dice_gather.lef: $(ENGINE_CTS_VIEWS)/dice_gather_SS.lib
@@ -134,12 +141,6 @@ $(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/
 	@echo "extract: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=6_3_route $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ENGINE)/logs/6_3_extract.log
 
-# The engine's one ECO stage takes the electrical round too (the scan_out
-# ports and slew), with the partition's reroute reach
-$(ENGINE)/6_4_eco.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/port_buffers.tcl flow/scripts/names.tcl
-	@echo "eco: dice_engine"
-	$(ENGINE_BACK_ENV) $(ECO_ELECTRICAL_ENV) ECO_NO_FULL_REROUTE=1 ECO_REACH_UM=$(GATHER_ECO_REACH_UM) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_4_eco.log
-
 # Threshold-voltage ECO on a routed stage, as in the partition
 # (flow/scripts/eco_vt.tcl): no net is routed again
 ENGINE_VT_IN ?= 6_3_route
@@ -158,8 +159,8 @@ $(ENGINE)/6_5_vt.odb: $(ENGINE)/6_5_vt_hold.odb flow/scripts/eco_vt.tcl $(ENGINE
 	  STAGE_IN=6_5_vt_hold STAGE_OUT=6_5_vt $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt.log
 
 # The final database comes from the threshold-voltage ECO on the detailed
-# route. The sizing ECO stage (6_4_eco; ENGINE_VT_IN=6_4_eco) routes every
-# net again, about two hours at this size, and has not run on the engine.
+# route. A sizing ECO stage with a reroute, as in the partition, would route
+# every net again (about two hours at this size), so the engine has none.
 ENGINE_FINAL_STAGE ?= 6_5_vt
 $(ENGINE)/6_final.odb: $(ENGINE)/$(ENGINE_FINAL_STAGE).odb flow/scripts/finish.tcl flow/scripts/names.tcl
 	@echo "final: dice_engine from $(ENGINE_FINAL_STAGE)"
@@ -170,3 +171,44 @@ $(ENGINE)/6_final.gds: $(ENGINE)/6_final.odb $(GATHER)/6_final.gds flow/gds/stre
 	DESIGN=dice_engine DEF=$(ENGINE)/6_final.def GDS=$@ GDS_ALLOW_EMPTY='^fakeram' \
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(filter-out dice_gather fakeram7_256x32,$(ENGINE_MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef) $(ENGINE_VIEWS)/dice_gather.lef" \
 	  GDS_FILES="$(ENGINE_CELL_GDS) $(GATHER)/6_final.gds" $(PYTHON_EXE) flow/gds/stream.py 2>&1 | tee $(ENGINE)/logs/6_gds.log
+
+# Engine views for the accelerator, one session a corner for the Liberty
+# and one a mode for the constraints. The slow corner's session writes the
+# LEF too, which takes the Liberty's time. The netlist and the parasitics
+# are the final stage's own, since the kit's extraction rules hold one corner.
+ENGINE_HANDOFF = $(ENGINE)/views
+ENGINE_MODES = func shift bist
+ENGINE_VIEW_INPUTS = $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef flow/dice_engine/engine_views.tcl flow/sdc/dice_engine.tcl
+ENGINE_VIEW_ENV = $(ENGINE_ENV) ENGINE_DB=$(ENGINE)/6_final.odb SPEF=$(ENGINE)/6_final.spef VIEWS=$(ENGINE_HANDOFF) PARTITION_VIEWS=$(ENGINE_VIEWS)
+
+.PHONY: engine-views
+engine-views: $(ENGINE_HANDOFF)/dice_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_HANDOFF)/dice_engine_$(corner).lib) \
+	$(foreach mode,$(ENGINE_MODES),$(ENGINE_HANDOFF)/dice_engine_$(mode).sdc) $(ENGINE_HANDOFF)/dice_engine.v $(ENGINE_HANDOFF)/dice_engine.spef
+
+$(ENGINE_HANDOFF)/dice_engine_%.lib: $(ENGINE_VIEW_INPUTS) $(ENGINE_SDC) $(ENGINE_VIEWS)/dice_gather_%.lib
+	@mkdir -p $(ENGINE)/logs
+	@echo "views: dice_engine $*"
+	$(ENGINE_VIEW_ENV) CORNER=$* SDC=$(ENGINE_SDC) CLOCK_PORTS="core_clk tck" VIEW_FREE_PORTS="test_mode scan_en scan_in[*]" \
+		$(OPENROAD) flow/dice_engine/engine_views.tcl 2>&1 | tee $(ENGINE)/logs/views_$*.log
+
+$(ENGINE_HANDOFF)/dice_engine.lef: $(ENGINE_HANDOFF)/dice_engine_SS.lib
+	@test -s $@ && touch -r $< $@
+
+$(ENGINE_HANDOFF)/dice_engine_%.sdc: $(ENGINE_VIEW_INPUTS) flow/sdc/dice_engine_%.sdc $(ENGINE_VIEWS)/dice_gather_SS.lib
+	@mkdir -p $(ENGINE)/logs
+	@echo "views: dice_engine $* constraints"
+	$(ENGINE_VIEW_ENV) CORNER=SS MODE=$* SDC=flow/sdc/dice_engine_$*.sdc \
+		$(OPENROAD) flow/dice_engine/engine_views.tcl 2>&1 | tee $(ENGINE)/logs/views_$*.log
+
+$(ENGINE_HANDOFF)/dice_engine.v: $(ENGINE)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ENGINE_HANDOFF)/dice_engine.spef: $(ENGINE)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The view script must stop on a broken bump landing and on untimed ports
+.PHONY: engine-views-fault
+engine-views-fault: $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef
+	$(ENGINE_VIEW_ENV) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RUNTIME) tests/faults/engine_views.sh $(BUILD)/faults/engine_views

@@ -154,4 +154,91 @@ proc attach_partition_clocks {buffer} {
         incr index
     }
     repair_clock_nets -max_wire_length 60
+
+    # Tidy the leaf nets for the balance steps
+    source flow/scripts/balance.tcl
+    split_mixed_leaves core_clk
+    centre_clock_leaves core_clk 10
+}
+
+# Leaf nets
+# Move each leaf buffer to the centre of its flops. The tree builder leaves
+# some leaf buffers at an H-tree tap across a macro from their flops, and the
+# router then detours the leaf net on M2 and M3 (clknet_leaf_1__42210_: 112 um
+# of wire for 34 um of span, 135 ps at the clock pins at TT).
+proc centre_clock_leaves {clock reach_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    array unset ::clock_origin
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[lindex [clock_origin $net] 0] ne $clock} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set name [[[$iterm getInst] getMaster] getName]
+            if {![string match *DFF* $name] && ![string match SDF* $name]} continue
+            set box [$iterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        if {[llength $xs] < 2} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set location [$inst getLocation]
+        set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]
+        if {$distance <= $reach_um} continue
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        incr moved
+    }
+    puts "cts: moved $moved $clock leaf buffers to the centre of their flops"
+}
+
+# Give the flops of a leaf net that also feeds a buffer a leaf buffer of
+# their own, a twin of the net's driver. balance_clock_leaves delays only
+# nets that reach flops alone, and a net shared with a long-wire buffer kept
+# its flops about 90 ps early (u_ingress.config_program, signoff-12).
+proc split_mixed_leaves {clock} {
+    set block [ord::get_db_block]
+    set index 0
+    array unset ::clock_origin
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[lindex [clock_origin $net] 0] ne $clock} continue
+        set flops {}
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set name [[$load getMaster] getName]
+            if {[string match *DFF* $name] || [string match SDF* $name]} {
+                lappend flops $iterm
+            } elseif {![[$load getMaster] isBlock] && ![clock_dummy_load $load]} {
+                incr others
+            }
+        }
+        if {$flops eq {} || $others == 0} continue
+        set twin [odb::dbInst_create $block [$inst getMaster] clock_leaf_split_$index]
+        set twin_net [odb::dbNet_create $block clock_leaf_split_net_$index]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        foreach iterm $flops {
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        set location [$inst getLocation]
+        $twin setLocation [lindex $location 0] [lindex $location 1]
+        $twin setPlacementStatus PLACED
+        incr index
+    }
+    puts "cts: gave the flops of $index shared $clock leaf nets a leaf buffer of their own"
 }
