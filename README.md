@@ -33,18 +33,21 @@ Closed so far: the specification and interface, the reference and protocol model
 
 Both final databases come from a threshold-voltage ECO (`flow/scripts/eco_vt.tcl`), which swaps cells between the kit's flavours, whose pins and metal are the same, in three sessions of one corner each (setup at SS, hold at FF, a setup check at SS); no net is routed again. The partition takes it on its sizing ECO stage, which routes the whole block again (about an hour); the engine takes it straight on its detailed route, since the same stage would take about two hours there. The partition's second, electrical ECO stage stays in the Makefile off the final path (`eco2-2`).
 
-Open, with what it needs:
-- Engine slew (121 pins at SS, worst 2.59 ns): the test_mode tree is held at 0 by case analysis in the flow's constraints, so repair_design never saw its slew; the next engine build needs that net repaired with the case analysis lifted, then the TAP's set pins and the long scan and data nets. Partition slew (97 pins, worst 377 ps) on data nets that placement buffers drive over long wires: faster flavours alone leave 53, and the sizing ECO that clears most of them (`eco2-2`, 21 left) slowed the scan enable tree by 40 ps in shift, so its reroute must keep the scan enable nets.
-- Engine clocks: port skew 93.0 ps at SS on 30 port registers (the ingress's `config_program` registers clocked about 90 ps early) and clock slew 135 ps at TT on 28 register clock pins.
-- Engine routing and drc: 6 spacing violations (hash ways' `code_rdata[0]` against the neighbouring SRAM, `scan_in[23]` against partition 0's east edge at the die's south edge) and 1,011 M4.W.3 markers near (97, 351) um.
-- Static drop: the partition's grid (0.695% against 0.6%) and the engine's (2.05% and 2.12% against 1.8%). The engine draws about 2.5 W/mm2 at the virus vector against the plan's 1.8, and its M8 and M9 straps already cover 30% each per rail.
-- Through the hierarchy (flat timing, `own-4`): -54.6 ps setup at SS on 59 crossings from the engine into the partitions, -2.8 ps hold at FF on 6, skew 172.9 ps at SS, 83.5 ps inside partition 2. The worst crossing (`g_gather[0].table_word[134]_reg` into partition 0's `g_bank[4].u_bank.table_data[6]_reg`) reaches the partition pin with a 270 ps slew from an INVx3 on 52 fF and then takes 376 ps through the partition's first hold buffer; why the engine's sign-off, which times the partition by its Liberty view, reads such paths as passing is not yet traced. The partition's own sink spread is 80.4 ps at SS (0.4 ps over).
+Open, with what it needs. The causes below are fixed in the flow (commits `fbb5c7b` and `14f1a6f`), but the rebuild that carries the fixes has reached only global route at both levels (`egrt-3`: engine -19.2 ps setup and +6.5 ps hold at global route; the partition's global route was still repairing), so none of the figures above has moved yet:
+- Engine slew (121 pins at SS, worst 2.59 ns on the test_mode tree, which case analysis hid from repair): the shift-tree repair now frees test_mode for its slew repair (2,626 buffers in `ects-6`). Partition slew (97 pins, worst 377 ps): repair_design now aims 20% under the limit and splits wires over 60 um at both levels.
+- Engine clocks: the 30 early port registers and the TT clock slew come from leaf nets shared with long-wire buffers and a leaf buffer 25 um from its flops (`eclock-1`); the flow now splits and centres such leaves before the balance. Not yet built.
+- Engine routing: the stacked hash code macros now have a 1.08 um gap and the south pins keep 1 um from the partitions.
+- Engine drc: the 1,011 M4.W.3 markers are all on the partition's bank-grid pads inside the empty kit SRAM cells, which the command takes as LEF pins only where the engine places the SRAM itself (`drc-1`); this is listed as a fault of the command, with the partition's own run standing in.
+- Static drop: the command feeds each partition's current at the midpoints of its 18 pin shapes (`ir-2`), a fault of the command; the project's own check (`make engine-ir-own`, `ir-3`) draws it at the partition's pin vias and gives 2.233% on VDD and 1.347% on VSS against 1.8%, worst at the die's corners, farthest from a VDD bump. The partition's M5 straps are now every 1.8 um (0.695% against 0.6% before), at the cost of about 150 overflowed global routing tiles left to detailed routing.
+- Through the hierarchy: the partition's inputs now carry a 30 ps minimum delay, so no hold buffer sits behind its pins, and the engine holds every partition pin to 80 ps of slew, the slew at which the slow views are characterized. The views still carry no derate (`eviews-1`), which makes them read crossings tens of ps better than flat timing (`crossing-1`, up to 166 ps on `own-4`'s worst crossing with its 270 ps edge). Skew through the hierarchy stays 172.9 ps at SS until the engine's tree is rebuilt; the leaf-net fix is expected to take about 57 ps off it.
 
 ![Routed gather partition, from its GDS, M4 to M9 (run signoff-11)](doc/img/dice_gather_routed.png)
 
 ![Routed engine, from its GDS with the partitions merged, M4 to M9 (run signoff-12)](doc/img/dice_engine_routed.png)
 
 The IR maps at the virus vector are in [doc/img/ir/](doc/img/ir): the partition's `dice_gather_virus_*_before.png` from `signoff-1`, `dice_gather_virus_*_signoff3.png` from `signoff-3` and `dice_gather_virus_*_signoff8.png` from `signoff-8` (the same grid and power as `signoff-11`: 0.695% and 0.654%), and the engine's `dice_engine_virus_*_signoff5.png` from `signoff-5` and `dice_engine_virus_*_signoff12.png` from `signoff-12` (the partitions show as holes; their own maps stand beside).
+
+The floorplan of the engine, with the partitions, macros, channels and M6 bands named, is [doc/img/dice_engine_floorplan.png](doc/img/dice_engine_floorplan.png) (run `signoff-13`'s database). The integration notes for the accelerator's top are in [doc/integration.rst](doc/integration.rst).
 
 The placed pictures are [doc/img/dice_gather_placed.png](doc/img/dice_gather_placed.png) and [doc/img/dice_engine_placed.png](doc/img/dice_engine_placed.png) (the rebuilt engine, run `eplace-7`).
 
