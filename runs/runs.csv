@@ -66,3 +66,4 @@ grt-4,14f1a6f,dice_gather,"global route, 15 rounds, overflow left to detailed ro
 eplace-8,fbb5c7b,dice_engine,"detailed placement (closure build, views of the signoff-8 partition rewritten with 80 ps pin slew limits)",-12.9,-30.0,,,,85195,,"1.08 um gap between the stacked hash code macros, south pins 1 um clear of the partitions; repair_design with 20% slew margin and 60 um longest wire inserted 7,746 buffers on 2,835 nets (2,001 slew and 2,450 long-wire violations found)"
 ects-6,fbb5c7b,dice_engine,"clock tree (trial on the old partition views, without the leaf-net tidying)",1.3,0.0,4.8,,,,,"test_mode freed for the shift-tree slew repair: 198 slew and 16 fanout violations repaired with 2,626 buffers; shift +0.2 ps, hold +10.0 ps after repair"
 egrt-3,fbb5c7b,dice_engine,global route (trial),-19.2,-70.6,6.5,6 (15 rounds; left to detailed routing),,87692,,"shift +21.5 ps after repair; 9 slew violations left after the last repair; not routed further, because the final engine build takes the rebuilt partition's views and the leaf-net tidying; about 3.5 h of wall time at 6 threads beside the partition's run"
+ects-7,14f1a6f,dice_engine,"clock tree (trial on the old partition views, with the leaf-net tidying)",1.9,0.0,6.1,,,,,"3 shared leaf nets split, 243 leaf buffers moved to the centre of their flops; shift +0.2 ps, hold +10.0 ps after repair; flow figures of the two-corner session; its global route was running at the stop"
