@@ -369,6 +369,15 @@ flat-timing: $(LIB_STAMP) $(FLAT_INPUTS) scripts/flat_timing.tcl
 flat-timing-fault: $(FLAT_INPUTS)
 	tests/faults/flat_timing.sh $(FLAT_INPUTS) $(OWN)/flat_timing-fault
 
+# View-based against flat timing on the crossings between the levels
+# (runs/crossing-1.rst)
+.PHONY: crossing-table crossing-table-fault
+crossing-table: $(LIB_STAMP) $(FLAT_INPUTS) scripts/crossing_table.tcl
+	@mkdir -p $(OWN)/crossing
+	$(FLAT_ENV) GATHER_VIEWS=$(ENGINE_VIEWS) REPORT=$(OWN)/crossing CORNER=SS sta -no_init -exit scripts/crossing_table.tcl
+crossing-table-fault: $(FLAT_INPUTS)
+	tests/faults/crossing_table.sh $(FLAT_INPUTS) $(ENGINE_VIEWS) $(OWN)/crossing_table-fault
+
 # The engine's partition master check, on a kit SRAM's LEF
 .PHONY: partition-master-fault
 partition-master-fault:
@@ -385,11 +394,11 @@ model:
 # flow and the single-threaded checks run beside them on the last one, so
 # that both lanes together stay within THREADS. Each step's output goes to
 # its own log, and a failed step prints the end of it.
-CI_SOURCE_STEPS = test-gather test-engine mutants-gather mutants-engine
+CI_SOURCE_STEPS = test-gather test-engine mutants-gather mutants-engine coverage-gather coverage-engine
 CI_FLOW_STEPS = libs ci-flow ci-flow-fault early-gather engine-synth early-engine check-floorplan check-floorplan-fault \
-	xprop xprop-fault slvt slvt-fault partition-master-fault coverage-gather coverage-engine
+	xprop xprop-fault slvt slvt-fault partition-master-fault
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
-CI_SOURCE_THREADS = $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
+CI_SOURCE_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
 CI_LOGS = $(BUILD)/ci-logs
 
 define ci_lane

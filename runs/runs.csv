@@ -67,3 +67,4 @@ eplace-8,fbb5c7b,dice_engine,"detailed placement (closure build, views of the si
 ects-6,fbb5c7b,dice_engine,"clock tree (trial on the old partition views, without the leaf-net tidying)",1.3,0.0,4.8,,,,,"test_mode freed for the shift-tree slew repair: 198 slew and 16 fanout violations repaired with 2,626 buffers; shift +0.2 ps, hold +10.0 ps after repair"
 egrt-3,fbb5c7b,dice_engine,global route (trial),-19.2,-70.6,6.5,6 (15 rounds; left to detailed routing),,87692,,"shift +21.5 ps after repair; 9 slew violations left after the last repair; not routed further, because the final engine build takes the rebuilt partition's views and the leaf-net tidying; about 3.5 h of wall time at 6 threads beside the partition's run"
 ects-7,14f1a6f,dice_engine,"clock tree (trial on the old partition views, with the leaf-net tidying)",1.9,0.0,6.1,,,,,"3 shared leaf nets split, 243 leaf buffers moved to the centre of their flops; shift +0.2 ps, hold +10.0 ps after repair; flow figures of the two-corner session; its global route was running at the stop"
+crossing-1,caa8b61,both,"view-based against flat timing on the crossings (scripts/crossing_table.tcl, SS and FF, func)",-54.6,,,,,,,"databases of signoff-11 and signoff-13: engine-into-partition setup reads up to 166 ps better in the view, 47 crossings fail only flat; worst (tbl_data[134] of partition 0) 127.9 ps apart: 104.6 ps slew at the pin (741 ps against the view's 14 ps), 11.9 ps data-path and 13.4 ps clock-path derate that write_timing_model leaves out, -6.0 ps clock slew, 4.1 ps rest; per-pin derate margins +8.4 to +29.6 ps setup at SS leave 42 failing only flat, all with a pin slew over 80 ps"

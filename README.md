@@ -39,7 +39,7 @@ Open, with what it needs. The causes below are fixed in the flow (commits `fbb5c
 - Engine routing: the stacked hash code macros now have a 1.08 um gap and the south pins keep 1 um from the partitions.
 - Engine drc: the 1,011 M4.W.3 markers are all on the partition's bank-grid pads inside the empty kit SRAM cells, which the command takes as LEF pins only where the engine places the SRAM itself (`drc-1`); this is listed as a fault of the command, with the partition's own run standing in.
 - Static drop: the command feeds each partition's current at the midpoints of its 18 pin shapes (`ir-2`), a fault of the command; the project's own check (`make engine-ir-own`, `ir-3`) draws it at the partition's pin vias and gives 2.233% on VDD and 1.347% on VSS against 1.8%, worst at the die's corners, farthest from a VDD bump. The partition's M5 straps are now every 1.8 um (0.695% against 0.6% before), at the cost of about 150 overflowed global routing tiles left to detailed routing.
-- Through the hierarchy: the partition's inputs now carry a 30 ps minimum delay, so no hold buffer sits behind its pins, and the engine holds every partition pin to 80 ps of slew, the slew at which the slow views are characterized. The views still carry no derate (`eviews-1`), which makes them read crossings tens of ps better than flat timing (`crossing-1`, up to 166 ps on `own-4`'s worst crossing with its 270 ps edge). Skew through the hierarchy stays 172.9 ps at SS until the engine's tree is rebuilt; the leaf-net fix is expected to take about 57 ps off it.
+- Through the hierarchy: the partition's inputs now carry a 30 ps minimum delay, so no hold buffer sits behind its pins, and the engine holds every partition pin to 80 ps of slew, the slew at which the slow views are characterized. The views still carry no derate (`eviews-1`), which makes them read crossings better than flat timing (`crossing-1`: 127.9 ps on `own-4`'s worst crossing, of which 104.6 ps come from a 741 ps edge at the pin against the view's 14 ps and 25.3 ps from the derate that the view leaves out). A per-pin derate margin in the views, measured in `crossing-1`, is the next fix; it is not yet in the flow. Skew through the hierarchy stays 172.9 ps at SS until the engine's tree is rebuilt; the leaf-net fix is expected to take about 57 ps off it.
 
 ![Routed gather partition, from its GDS, M4 to M9 (run signoff-11)](doc/img/dice_gather_routed.png)
 
