@@ -64,8 +64,8 @@ Results
      - 112 (GRT-0116)
    * - ``grt-4``
      - partition global route, 15 rounds
-     - -146.5 ps before repair
-     - -32.9 ps before repair
+     - -51.2 ps (-146.5 ps before repair)
+     - +3.1 ps
      - 153, left to detailed routing
    * - ``eplace-8``
      - engine placement
@@ -102,9 +102,9 @@ after the global route's last repair.
 Not done
 --------
 
-- The partition's global route had not finished its repair at the stop, so
-  neither level has a detailed route, a final database or a sign-off run from
-  this pass. The standing databases remain those of ``signoff-11`` and
+- Neither level has a finished detailed route, a final database or a sign-off
+  run from this pass; the partition's detailed route was running at the stop.
+  The partition's -51.2 ps after its global route is left to the ECO stages. The standing databases remain those of ``signoff-11`` and
   ``signoff-13``.
 - ``ects-6`` ran before the leaf-net tidying of ``eclock-1`` entered the flow,
   and on the old partition's views, so its clock figures do not judge either.

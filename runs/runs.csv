@@ -62,7 +62,7 @@ eviews-1,caa8b61,dice_engine,engine hand-off views (make engine-views on a copy)
 place-4,fbb5c7b,dice_gather,"detailed placement (closure build, scratch build folder)",4.7,0.0,,,,7362,,"M5 straps every 1.8 um, inputs' minimum delay 30 ps, repair_design with 20% slew margin and 60 um longest wire; the placer lifts the density target to 0.66 as before (GPL-0302), so the same placement for 0.60 and 0.65"
 cts-4,fbb5c7b,dice_gather,clock tree,-1.4,-2.3,2.0,,,7949,,"flow figures of the two-corner session; shift -1.2 ps, hold 10.0 ps after repair; a first run that timed test_mode free in shift (shift WNS -5,633 ps after the enable tree) was stopped and the script changed to free it for the slew repair alone"
 grt-3,fbb5c7b,dice_gather,global route (stopped by GRT-0116),,,,112 after 50 rounds,,,,"not taken: 45 on M5, 40 on M4, 13 on M3; 85 of the overflowed tiles within 30 x 25 um at the partition's centre above the middle banks (x 70-100, y 30-55 um), where the static drop also peaks"
-grt-4,14f1a6f,dice_gather,"global route, 15 rounds, overflow left to detailed routing",-146.5,,-32.9,153 (left to detailed routing),,,,"running at the stop: repair after global route not finished; figures before repair, two-corner session"
+grt-4,14f1a6f,dice_gather,"global route, 15 rounds, overflow left to detailed routing",-51.2,-111.0,3.1,153 (left to detailed routing),,,,"flow figures after repair, two-corner session (-146.5 ps and -32.9 ps before repair; shift +0.8 ps, hold +9.8 ps after its repair); detailed route running at the stop (13,843 violations at 80% of the first iteration)"
 eplace-8,fbb5c7b,dice_engine,"detailed placement (closure build, views of the signoff-8 partition rewritten with 80 ps pin slew limits)",-12.9,-30.0,,,,85195,,"1.08 um gap between the stacked hash code macros, south pins 1 um clear of the partitions; repair_design with 20% slew margin and 60 um longest wire inserted 7,746 buffers on 2,835 nets (2,001 slew and 2,450 long-wire violations found)"
 ects-6,fbb5c7b,dice_engine,"clock tree (trial on the old partition views, without the leaf-net tidying)",1.3,0.0,4.8,,,,,"test_mode freed for the shift-tree slew repair: 198 slew and 16 fanout violations repaired with 2,626 buffers; shift +0.2 ps, hold +10.0 ps after repair"
 egrt-3,fbb5c7b,dice_engine,global route (trial),-19.2,-70.6,6.5,6 (15 rounds; left to detailed routing),,87692,,"shift +21.5 ps after repair; 9 slew violations left after the last repair; not routed further, because the final engine build takes the rebuilt partition's views and the leaf-net tidying; about 3.5 h of wall time at 6 threads beside the partition's run"
