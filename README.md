@@ -2,7 +2,7 @@
 
 Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator, built in ASAP7 for 1.1 GHz. It evaluates each chunk's dictionary through a short expression, gives every distinct result a new dense code, and translates the chunk's row codes at 32 codes a cycle through four hardened gather partitions. It is planned at about 102,000 instances and 41 SRAM macros as placed.
 
-**The design is not signed off.** Both levels are routed, streamed to GDS and judged by whole sign-off runs on commit `caa8b61`, and both close timing at the level's own sign-off in every mode and corner. The partition's whole run (`signoff-11`) is SIGNOFF OPEN in two checks only: 97 pins over the slew limit at SS (worst 377 ps) and a static drop of 0.695% against its 0.6% share; setup is +5.5 ps in func and bist and +3.3 ps in shift at SS, hold +6.9 ps at FF. The engine, rebuilt on that partition, routed to 8 router violations (`eroute-2`), and its final database comes from a threshold-voltage ECO that reroutes nothing (`evt-2`: -33.4 to +3.2 ps setup and -11.6 to +2.2 ps hold); its whole run `signoff-12` passes every slack item (its verdict, FAIL, came only from the pending row for slack, which no longer held) and is open in routing, drc, ir, clocks, electrical and levels; the run again on the same database with the pending rows rewritten (`signoff-13`) is SIGNOFF OPEN, 23 passed. Flat timing through the hierarchy on the same final netlists still fails (`own-4`: -54.6 ps setup at SS on crossings from the engine into the partitions, -2.8 ps hold at FF, skew 172.9 ps). The figures below come from commits `6e03db9` to `caa8b61`, each from the run named: a record in [runs/](runs/runs.csv), or a testbench run of the sign-off command.
+**The design is not signed off.** The figures below are those of commit `caa8b61`; the closure build with this stop's fixes has reached global route at both levels (runs/egrt-3.rst). Both levels are routed, streamed to GDS and judged by whole sign-off runs on commit `caa8b61`, and both close timing at the level's own sign-off in every mode and corner. The partition's whole run (`signoff-11`) is SIGNOFF OPEN in two checks only: 97 pins over the slew limit at SS (worst 377 ps) and a static drop of 0.695% against its 0.6% share; setup is +5.5 ps in func and bist and +3.3 ps in shift at SS, hold +6.9 ps at FF. The engine, rebuilt on that partition, routed to 8 router violations (`eroute-2`), and its final database comes from a threshold-voltage ECO that reroutes nothing (`evt-2`: -33.4 to +3.2 ps setup and -11.6 to +2.2 ps hold); its whole run `signoff-12` passes every slack item (its verdict, FAIL, came only from the pending row for slack, which no longer held) and is open in routing, drc, ir, clocks, electrical and levels; the run again on the same database with the pending rows rewritten (`signoff-13`) is SIGNOFF OPEN, 23 passed. Flat timing through the hierarchy on the same final netlists still fails (`own-4`: -54.6 ps setup at SS on crossings from the engine into the partitions, -2.8 ps hold at FF, skew 172.9 ps). The figures below come from commits `6e03db9` to `caa8b61`, each from the run named: a record in [runs/](runs/runs.csv), or a testbench run of the sign-off command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Closed so far: the specification and interface, the reference and protocol model
 
 Both final databases come from a threshold-voltage ECO (`flow/scripts/eco_vt.tcl`), which swaps cells between the kit's flavours, whose pins and metal are the same, in three sessions of one corner each (setup at SS, hold at FF, a setup check at SS); no net is routed again. The partition takes it on its sizing ECO stage, which routes the whole block again (about an hour); the engine takes it straight on its detailed route, since the same stage would take about two hours there. The partition's second, electrical ECO stage stays in the Makefile off the final path (`eco2-2`).
 
-Open, with what it needs. The causes below are fixed in the flow (commits `fbb5c7b` and `14f1a6f`), but the rebuild that carries the fixes has reached only global route at both levels (`egrt-3`: engine -19.2 ps setup and +6.5 ps hold at global route; the partition's global route was still repairing), so none of the figures above has moved yet:
+Open, with what it needs. The causes below are fixed in the flow (commits `fbb5c7b` and `14f1a6f`), but the rebuild that carries the fixes has reached only global route at both levels (`egrt-3`: engine -19.2 ps setup and +6.5 ps hold at global route; `grt-4`: partition -51.2 ps and +3.1 ps, with 153 overflowed tiles left to detailed routing), so none of the figures above has moved yet:
 - Engine slew (121 pins at SS, worst 2.59 ns on the test_mode tree, which case analysis hid from repair): the shift-tree repair now frees test_mode for its slew repair (2,626 buffers in `ects-6`). Partition slew (97 pins, worst 377 ps): repair_design now aims 20% under the limit and splits wires over 60 um at both levels.
 - Engine clocks: the 30 early port registers and the TT clock slew come from leaf nets shared with long-wire buffers and a leaf buffer 25 um from its flops (`eclock-1`); the flow now splits and centres such leaves before the balance. Not yet built.
 - Engine routing: the stacked hash code macros now have a 1.08 um gap and the south pins keep 1 um from the partitions.
