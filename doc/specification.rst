@@ -968,12 +968,11 @@ inside budget (run ``synth-4``; +26.4 ps and +13.2 ps at SS on the
 ``signoff-11`` database). A crossing between the levels therefore has a whole
 cycle, shared by the two budgets.
 
-The engine delivers every partition input at least 30 ps after the mean clock
-arrival at the partition's registers, at every corner. The partition's
-constraints carry this as the inputs' minimum delay, so the partition places
-no hold buffer behind its pins. The partition's view carries each pin's real
-hold constraint, and the engine's hold repair and sign-off meet it. The engine
-also holds the slew at every partition input to 80 ps, the slew at which the
+The partition's inputs keep a minimum delay of 0 from the mean clock arrival,
+because the sign-off's port check takes no larger minimum, so the partition's
+own hold repair pads its short input paths. The partition's view carries each
+pin's hold constraint, and the engine's hold repair and sign-off meet it. The
+engine also holds the slew at every partition input to 80 ps, the slew at which the
 slow and typical views are characterized (the fast view is characterized at
 10 ps, the safe side for hold). The views' constraints are scalar, so a pin
 driven with a slower edge would be timed optimistically by the view. The
@@ -1126,7 +1125,7 @@ control output unknown after reset.
    * - ``dice_engine``
      - 100%
      - 100%
-     - 27 of 30
+     - 29 of 30
      - 20 of 20
 
 The findings of the protocol models, and the rules that their writing

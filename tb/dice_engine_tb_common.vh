@@ -100,10 +100,10 @@
     reg ready_seen;
     initial ready_seen = 1'b0;
 
-    // Check the ports around each core reset: no transfer from the third edge in reset to the fifth after it,
+    // Check the ports around each core reset: no transfer from the third edge in reset to the sixth after it,
     // and in_ready high for the seventh
     always @(negedge core_clk) begin
-        if (bench_started && ((!core_rst_n && reset_edges >= 3) || (core_rst_n && release_edges < 5))) begin
+        if (bench_started && ((!core_rst_n && reset_edges >= 3) || (core_rst_n && release_edges < 6))) begin
             if (in_ready !== 1'b0) begin
                 report_error($sformatf("in_ready is high %0d edges into or %0d edges after a core reset", reset_edges,
                                        release_edges));

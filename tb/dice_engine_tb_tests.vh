@@ -159,6 +159,52 @@
         bist_quiet = 1'b1;
         repeat (15000) @(posedge core_clk);
         bist_quiet = 1'b0;
+        bist_check_length();
+    endtask
+
+    // Length of a run at the ports: March C- makes ten passes over the 2,048-word macros and the value array is
+    // cleared after it. The allowance covers the start and done handshakes, so a run that ends late is caught.
+    localparam integer BIST_MARCH_CYCLES = 10 * 2048;
+    localparam integer BIST_CLEAR_CYCLES = 2048;
+    localparam integer BIST_HANDSHAKE_CYCLES = 16;
+
+    integer ready_fall_cycle;
+    reg     ready_before;
+    initial begin
+        ready_fall_cycle = 0;
+        ready_before = 1'b0;
+    end
+
+    always @(negedge core_clk) begin
+        if (ready_before === 1'b1 && in_ready === 1'b0) begin
+            ready_fall_cycle = cycle;
+        end
+        ready_before = in_ready;
+    end
+
+    // Measure in_ready low from its fall before the run to its return after it
+    task automatic bist_check_length;
+        integer shortest;
+        integer longest;
+        integer waited;
+        integer length;
+        shortest = BIST_MARCH_CYCLES + BIST_CLEAR_CYCLES;
+        longest = shortest + BIST_HANDSHAKE_CYCLES;
+        waited = 0;
+        while (in_ready !== 1'b1) begin
+            @(negedge core_clk);
+            waited = waited + 1;
+            if (waited > 2 * longest) begin
+                report_error("in_ready did not return after a BIST run");
+                return;
+            end
+        end
+        length = cycle - ready_fall_cycle;
+        $display("cycle %0d: in_ready low for %0d cycles through the BIST run", cycle, length);
+        if (length < shortest || length > longest) begin
+            report_error($sformatf("a BIST run holds in_ready low for %0d cycles, expected %0d to %0d", length,
+                                   shortest, longest));
+        end
     endtask
 
     // Poll BIST_STATUS until done, checking every read on the way

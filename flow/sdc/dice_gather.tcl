@@ -40,12 +40,10 @@ set outputs [get_ports {req_ready resp_valid resp_code[*] resp_mask[*] idle
     bist_done bist_fail[*]}]
 set_input_delay {*}$outside -max $port_budget $inputs
 
-# The engine delivers every input at least 30 ps after the mean clock
-# arrival at these registers, so no hold buffer is placed behind the pins.
-# The view carries the real hold constraint of each pin, and the engine's
-# hold repair and sign-off meet it.
-set min_input_delay 30
-set_input_delay {*}$outside -min $min_input_delay $inputs
+# The sign-off's port check takes no minimum input delay above 0, so the
+# inputs keep 0 and the partition's own hold repair still pads short input
+# paths; the view carries each pin's hold constraint to the engine.
+set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $port_budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

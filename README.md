@@ -26,7 +26,7 @@ Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator,
 | Partition cells | 21,000 planned | 30,144 synthesized, 37,296 routed | `signoff-11` |
 | Engine cells, own logic | 18,000 planned, ceiling 36,000 | 48,037 cells and 17,610 flip-flops (45,336 without buffers and ties; the size check allows 54,000) | `synth-4` |
 | Coverage, lines and branches | at least 90% each | partition 100% and 100%, engine 100% and 100% | `signoff-1`, `signoff-5` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 20 of 20, engine 27 of 30 and 20 of 20 | `signoff-1`, `signoff run --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 20 of 20, engine 29 of 30 and 20 of 20 (the survivor, in the partition's combine stage, changes only a masked lane's leader, whose response is forced at retirement; the command's proof timed out on it) | `signoff-1`, `signoff run --only mutants` |
 | Sign-off | SIGNOFF PASS at every level | partition OPEN in ir and electrical (`signoff-11`); engine OPEN in routing, drc, ir, clocks, electrical and levels, with slack, lvs and macros passing (`signoff-13`; the same figures in `signoff-12`); every miss in [signoff/pending](signoff/pending) | `signoff-11`, `signoff-13` |
 
 Closed so far: the specification and interface, the reference and protocol models, the RTL of both levels with their testbenches, coverage and mutants, both syntheses and placements, both levels' clock trees, routing and GDS, the partition's hand-off views, whole sign-off runs at both levels with timing closed at each level's sign-off in every mode and corner, the own checks on both final databases (`own-4`: scan shift, BIST through the TAP, utilization, outline and SLVT share pass; skew and flat timing fail), and the RTL freeze, declared in the specification (RTL freeze) with both outlines fixed: the partition at 135.108 x 97.20 um and the engine at 279.936 x 386.10 um.
@@ -39,7 +39,7 @@ Open, with what it needs. The causes below are fixed in the flow (commits `fbb5c
 - Engine routing: the stacked hash code macros now have a 1.08 um gap and the south pins keep 1 um from the partitions.
 - Engine drc: the 1,011 M4.W.3 markers are all on the partition's bank-grid pads inside the empty kit SRAM cells, which the command takes as LEF pins only where the engine places the SRAM itself (`drc-1`); this is listed as a fault of the command, with the partition's own run standing in.
 - Static drop: the command feeds each partition's current at the midpoints of its 18 pin shapes (`ir-2`), a fault of the command; the project's own check (`make engine-ir-own`, `ir-3`) draws it at the partition's pin vias and gives 2.233% on VDD and 1.347% on VSS against 1.8%, worst at the die's corners, farthest from a VDD bump. The partition's M5 straps are now every 1.8 um (0.695% against 0.6% before), at the cost of about 150 overflowed global routing tiles left to detailed routing.
-- Through the hierarchy: the partition's inputs now carry a 30 ps minimum delay, so no hold buffer sits behind its pins, and the engine holds every partition pin to 80 ps of slew, the slew at which the slow views are characterized. The views still carry no derate (`eviews-1`), which makes them read crossings better than flat timing (`crossing-1`: 127.9 ps on `own-4`'s worst crossing, of which 104.6 ps come from a 741 ps edge at the pin against the view's 14 ps and 25.3 ps from the derate that the view leaves out). A per-pin derate margin in the views, measured in `crossing-1`, is the next fix; it is not yet in the flow. Skew through the hierarchy stays 172.9 ps at SS until the engine's tree is rebuilt; the leaf-net fix is expected to take about 57 ps off it.
+- Through the hierarchy: the partition's inputs keep a minimum delay of 0, because the sign-off's port check takes no larger one (a 30 ps minimum failed it), and the engine holds every partition pin to 80 ps of slew, the slew at which the slow views are characterized. The views still carry no derate (`eviews-1`), which makes them read crossings better than flat timing (`crossing-1`: 127.9 ps on `own-4`'s worst crossing, of which 104.6 ps come from a 741 ps edge at the pin against the view's 14 ps and 25.3 ps from the derate that the view leaves out). A per-pin derate margin in the views, measured in `crossing-1`, is the next fix; it is not yet in the flow. Skew through the hierarchy stays 172.9 ps at SS until the engine's tree is rebuilt; the leaf-net fix is expected to take about 57 ps off it.
 
 ![Routed gather partition, from its GDS, M4 to M9 (run signoff-11)](doc/img/dice_gather_routed.png)
 
@@ -57,7 +57,7 @@ The placed pictures are [doc/img/dice_gather_placed.png](doc/img/dice_gather_pla
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the sign-off command's lock, design, bench and mutant checks on both levels, the partition's flow through placement with its constraint checks, `signoff run --early` on both levels, the four-state reset check, the floorplan check and the fault cases of the engine's partition master check, and closes with a line of passed and failed steps. `make model` runs the protocol models (rumur, outside CI). `make signoff` builds both levels to GDS and runs the whole sign-off of each, and `make own-checks` runs the project's own checks on the final netlists and databases (scan shift, BIST through the TAP, utilization and outline, clock skew, flat timing through the hierarchy). The partition has been built from an empty build folder in one make (`route-2`), and `make ci` passed 17 of 17 steps with an empty build folder on commit `caa8b61` (with the records of this state in the working tree); the engine's stages after placement have run from its placed database in the build folder, not yet in one make from an empty one.
+`make ci` is what `.ci/run` calls. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels in one lane beside the flow steps in another, the partition's flow through placement with its constraint checks, `signoff run --early` on both levels, the four-state reset check, the floorplan check and the fault cases of the engine's partition master check, and closes with a line of passed and failed steps. `make model` runs the protocol models (rumur, outside CI). `make signoff` builds both levels to GDS and runs the whole sign-off of each, and `make own-checks` runs the project's own checks on the final netlists and databases (scan shift, BIST through the TAP, utilization and outline, clock skew, flat timing through the hierarchy). The partition has been built from an empty build folder in one make (`route-2`), and `make ci` passed 17 of 17 steps with an empty build folder on commit `caa8b61`; with coverage and two lanes it has 19 steps and took 21.9 min at THREADS=3 on a loaded machine; the engine's stages after placement have run from its placed database in the build folder, not yet in one make from an empty one.
 
 ## Tools
 
