@@ -31,7 +31,7 @@ IR_DIR = $(BUILD)/engine-flow/ir
 # view takes a sharp 10 ps, which is the safe side for hold.
 GATHER_PIN_SLEW_PS = 80
 view_slew = $(if $(filter FF,$(1)),10,$(GATHER_PIN_SLEW_PS))
-VIEW_SLEW_ENV = VIEW_INPUT_SLEW_PS=$(call view_slew,$*) VIEW_MAX_SLEW_PS=$(GATHER_PIN_SLEW_PS)
+VIEW_SLEW_ENV = VIEW_INPUT_SLEW_PS=$(call view_slew,$*) VIEW_MAX_SLEW_PS=$(GATHER_PIN_SLEW_PS) VIEW_DERATE_MARGIN=1
 
 # Views of the routed partition, one session a corner. The slow corner's
 # session writes the LEF too; the LEF takes the Liberty's time, so that
@@ -158,10 +158,17 @@ $(ENGINE)/6_5_vt.odb: $(ENGINE)/6_5_vt_hold.odb flow/scripts/eco_vt.tcl $(ENGINE
 	$(ENGINE_BACK_ENV) CORNERS=SS ECO_VT_STEP=check SPEF_IN=$(ENGINE_VT_IN) \
 	  STAGE_IN=6_5_vt_hold STAGE_OUT=6_5_vt $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt.log
 
+# Grid ECO at the south and north edges (flow/dice_engine/grid_edges.tcl):
+# M8 and M9 only, above the engine's signal layers
+$(ENGINE)/6_6_grid.odb: $(ENGINE)/6_5_vt.odb flow/dice_engine/grid_edges.tcl
+	@echo "grid at the edges: dice_engine"
+	$(ENGINE_BACK_ENV) STAGE_IN=6_5_vt STAGE_OUT=6_6_grid $(OPENROAD) flow/dice_engine/grid_edges.tcl 2>&1 | tee $(ENGINE)/logs/6_6_grid.log
+
 # The final database comes from the threshold-voltage ECO on the detailed
-# route. A sizing ECO stage with a reroute, as in the partition, would route
-# every net again (about two hours at this size), so the engine has none.
-ENGINE_FINAL_STAGE ?= 6_5_vt
+# route and the grid ECO. A sizing ECO stage with a reroute, as in the
+# partition, would route every net again (about two hours at this size), so
+# the engine has none.
+ENGINE_FINAL_STAGE ?= 6_6_grid
 $(ENGINE)/6_final.odb: $(ENGINE)/$(ENGINE_FINAL_STAGE).odb flow/scripts/finish.tcl flow/scripts/names.tcl
 	@echo "final: dice_engine from $(ENGINE_FINAL_STAGE)"
 	$(ENGINE_BACK_ENV) STAGE_IN=$(ENGINE_FINAL_STAGE) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(ENGINE)/logs/6_final.log

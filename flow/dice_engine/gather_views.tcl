@@ -103,32 +103,109 @@ if {[info exists ::env(SPEF)]} {
 # Write the timing view
 write_timing_model -library_name dice_gather_$corner -cell_name dice_gather $views/dice_gather_$corner.lib
 
+# The view's setup and hold constraints carry no on-chip-variation derate
+# (write_timing_model times the partition without it, and the engine derates
+# only the view's delay arcs, not its constraints), which left the view
+# optimistic by 11.9 ps (data) and 13.4 ps (clock) on the worst crossing
+# (crossing-1). Time each data input with and without the constraints'
+# derates, from an input delay of 0 at the characterization slew, and add the
+# slack that the derates take to that pin's setup and hold constraint.
+set derate_share {}
+if {[info exists ::env(VIEW_DERATE_MARGIN)] && $::env(VIEW_DERATE_MARGIN)} {
+    set_input_delay 0 -clock [get_clocks core_clk] $data_inputs
+    proc view_input_slacks {ports} {
+        set result {}
+        foreach port $ports {
+            set row {}
+            foreach kind {max min} {
+                foreach edge {rise fall} {
+                    set path [lindex [find_timing_paths -path_delay $kind -${edge}_from $port] 0]
+                    lappend row [expr {$path eq "" ? "" : [get_property $path slack]}]
+                }
+            }
+            dict set result [get_full_name $port] $row
+        }
+        return $result
+    }
+    set derated [view_input_slacks $data_inputs]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram7_256x32]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeram7_256x32]
+    set nominal [view_input_slacks $data_inputs]
+    set low 1e9
+    set high -1e9
+    dict for {pin row} $derated {
+        set shares {}
+        foreach d $row n [dict get $nominal $pin] {
+            if {$d eq "" || $n eq ""} {
+                lappend shares ""
+                continue
+            }
+            # Where the derates give a pin more slack (a longer common
+            # clock path credited back), the view keeps its own figure
+            set share [expr {max(0.0, $n - $d)}]
+            lappend shares $share
+            set low [expr {min($low, $share)}]
+            set high [expr {max($high, $share)}]
+        }
+        # setup rise, setup fall, hold rise, hold fall
+        dict set derate_share $pin $shares
+    }
+    if {$high < 0} {
+        error "views: no data input has a timed path for its derate margin"
+    }
+    puts [format "views: derate margins %.1f to %.1f ps on [dict size $derate_share] input pins" $low $high]
+}
+
 # Limit the slew at every data input to the slow corners' characterization
 # slew, so that the engine's repair and sign-off hold each pin inside the
-# range that the view is valid for
-if {[info exists ::env(VIEW_MAX_SLEW_PS)]} {
+# range that the view is valid for; add the derate margins
+if {[info exists ::env(VIEW_MAX_SLEW_PS)] || [dict size $derate_share] > 0} {
     set channel [open $views/dice_gather_$corner.lib]
     set lines [split [read $channel] "\n"]
     close $channel
     set limited 0
+    set margined 0
+    set margined_pins {}
     set output {}
     set pin ""
+    set kind ""
+    set edge ""
     foreach line $lines {
-        lappend output $line
         if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
             set pin $name
         }
-        if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni $::env(CLOCK_PORTS)} {
+        regexp {^\s*timing_type : (\w+);} $line -> kind
+        regexp {^\s*(rise|fall)_constraint\(} $line -> edge
+        if {[dict exists $derate_share $pin] && $kind in {setup_rising hold_rising}
+            && [regexp {^(\s*values\(")([-0-9.]+)("\);.*)$} $line -> head value tail]} {
+            set index [expr {($kind eq "hold_rising" ? 2 : 0) + ($edge eq "fall" ? 1 : 0)}]
+            set share [lindex [dict get $derate_share $pin] $index]
+            if {$share ne ""} {
+                set line [format "%s%.5f%s" $head [expr {$value + $share}] $tail]
+                incr margined
+                dict set margined_pins $pin 1
+            }
+        }
+        lappend output $line
+        if {[info exists ::env(VIEW_MAX_SLEW_PS)] && [regexp {^(\s*)direction : input;} $line -> indent] && $pin ni $::env(CLOCK_PORTS)} {
             lappend output "${indent}max_transition : $::env(VIEW_MAX_SLEW_PS);"
             incr limited
         }
     }
-    if {$limited == 0} {
+    if {[info exists ::env(VIEW_MAX_SLEW_PS)] && $limited == 0} {
         error "views: no input pin found in the written view"
+    }
+    if {[dict size $derate_share] > 0 && [dict size $margined_pins] == 0} {
+        error "views: no constraint of the written view took a derate margin"
     }
     set channel [open $views/dice_gather_$corner.lib w]
     puts -nonewline $channel [join $output "\n"]
     close $channel
-    puts "views: max_transition $::env(VIEW_MAX_SLEW_PS) ps on $limited input pins"
+    if {[info exists ::env(VIEW_MAX_SLEW_PS)]} {
+        puts "views: max_transition $::env(VIEW_MAX_SLEW_PS) ps on $limited input pins"
+    }
+    puts "views: derate margin on $margined constraints of [dict size $margined_pins] pins"
 }
 puts "views: wrote $views/dice_gather_$corner.lib"
