@@ -319,14 +319,19 @@ skew: $(GATHER)/6_final.odb $(ENGINE)/6_final.odb
 	done; exit $$status
 # IR maps of the virus vector from a whole sign-off run (doc/img/ir)
 ir-maps: ir-maps-gather ir-maps-engine
+# One colour scale a level for every map, before and after each grid change:
+# full red at 0.8% of the supply in the partition (share 0.6%) and at 2.4%
+# in the engine (the whole budget; share 1.8%)
+GATHER_IR_SCALE = --full-scale-mv 5.6
+ENGINE_IR_SCALE = --step 2 --scale 3 --full-scale-mv 16.8
 ir-maps-gather: $(SIGNOFF_OUT)/dice_gather/ir/VDD.voltage.csv
 	@mkdir -p $(OWN)/ir
-	python3 scripts/ir_map/ir_map.py $(SIGNOFF_OUT)/dice_gather/ir/VDD.voltage.csv $(OWN)/ir/dice_gather_virus_VDD.png
-	python3 scripts/ir_map/ir_map.py --ground $(SIGNOFF_OUT)/dice_gather/ir/VSS.voltage.csv $(OWN)/ir/dice_gather_virus_VSS.png
+	python3 scripts/ir_map/ir_map.py $(GATHER_IR_SCALE) $(SIGNOFF_OUT)/dice_gather/ir/VDD.voltage.csv $(OWN)/ir/dice_gather_virus_VDD.png
+	python3 scripts/ir_map/ir_map.py $(GATHER_IR_SCALE) --ground $(SIGNOFF_OUT)/dice_gather/ir/VSS.voltage.csv $(OWN)/ir/dice_gather_virus_VSS.png
 ir-maps-engine: $(SIGNOFF_OUT)/dice_engine/ir/VDD.voltage.csv
 	@mkdir -p $(OWN)/ir
-	python3 scripts/ir_map/ir_map.py --step 2 --scale 3 $(SIGNOFF_OUT)/dice_engine/ir/VDD.voltage.csv $(OWN)/ir/dice_engine_virus_VDD.png
-	python3 scripts/ir_map/ir_map.py --step 2 --scale 3 --ground $(SIGNOFF_OUT)/dice_engine/ir/VSS.voltage.csv $(OWN)/ir/dice_engine_virus_VSS.png
+	python3 scripts/ir_map/ir_map.py $(ENGINE_IR_SCALE) $(SIGNOFF_OUT)/dice_engine/ir/VDD.voltage.csv $(OWN)/ir/dice_engine_virus_VDD.png
+	python3 scripts/ir_map/ir_map.py $(ENGINE_IR_SCALE) --ground $(SIGNOFF_OUT)/dice_engine/ir/VSS.voltage.csv $(OWN)/ir/dice_engine_virus_VSS.png
 ir-map-fault:
 	tests/faults/ir_map.sh $(OWN)/ir_map-fault
 

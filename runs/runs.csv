@@ -69,3 +69,6 @@ egrt-3,fbb5c7b,dice_engine,global route (trial),-19.2,-70.6,6.5,6 (15 rounds; le
 ects-7,14f1a6f,dice_engine,"clock tree (trial on the old partition views, with the leaf-net tidying)",1.9,0.0,6.1,,,,,"3 shared leaf nets split, 243 leaf buffers moved to the centre of their flops; shift +0.2 ps, hold +10.0 ps after repair; flow figures of the two-corner session; its global route was running at the stop"
 crossing-1,caa8b61,both,"view-based against flat timing on the crossings (scripts/crossing_table.tcl, SS and FF, func)",-54.6,,,,,,,"databases of signoff-11 and signoff-13: engine-into-partition setup reads up to 166 ps better in the view, 47 crossings fail only flat; worst (tbl_data[134] of partition 0) 127.9 ps apart: 104.6 ps slew at the pin (741 ps against the view's 14 ps), 11.9 ps data-path and 13.4 ps clock-path derate that write_timing_model leaves out, -6.0 ps clock slew, 4.1 ps rest; per-pin derate margins +8.4 to +29.6 ps setup at SS leave 42 failing only flat, all with a pin slew over 80 ps"
 ir-4,a013774,dice_engine,grid trials for the VDD corner drop (engine_ir.tcl on copies of the signoff-12 database),,,,,,,,"seven trials ir-4a to ir-4g; best (ir-4g, odb edits after pdngen): VSS M8 straps near the south and north edges every second one to VDD, a VDD M8 strap along the south edge, five VSS M9 straps at each side edge to VDD within 90 um of the south and north edges, outer VDD M9 straps widened to the die edge: VDD 2.233% -> 1.752%, VSS 1.347% -> 1.743%; check_power_grid clean, every bump on four straps; not in the flow, DRC of the new shapes not run"
+place-5,2e2b5fb,dice_gather,"detailed placement (closure build from synthesis, scratch build folder)",4.7,0.0,,,,7362,,"same flow settings as place-4 but the inputs' minimum delay back at 0; the same placement figures, since placement does not time hold"
+cts-5,2e2b5fb,dice_gather,clock tree,0.5,0.0,2.0,,,8025,,"flow figures of the two-corner session; 71.1 ps setup and 50.8 ps hold before repair; shift -1.2 ps, hold 10.0 ps after repair; 76 um2 more than cts-4 in hold buffers behind the inputs, whose minimum delay is 0 again"
+grt-5,2e2b5fb,dice_gather,"global route, 15 rounds, overflow left to detailed routing",-32.2,-244.5,2.6,184 (left to detailed routing),,8256,,"flow figures after repair, two-corner session (-188.3 ps and -39.6 ps before repair; shift -14.8 ps, hold 3.2 ps after its repair); worst path u_window.return_row[9] into head_ready through four long-wire buffers; detailed route started on it"

@@ -4,6 +4,16 @@
 # coarse steps, so whole branches arrive up to 60 ps early. Delay each early
 # clock gate by a buffer ahead of its clock pin until its branch reaches the
 # target, taken near the late end of the free flops.
+# The balance target is taken at a quantile of the free flops' arrivals,
+# the 90th percentile unless CTS_BALANCE_QUANTILE gives another
+proc balance_target_index {count} {
+    set quantile 0.9
+    if {[info exists ::env(CTS_BALANCE_QUANTILE)]} {
+        set quantile $::env(CTS_BALANCE_QUANTILE)
+    }
+    return [expr {min($count - 1, int($count * $quantile))}]
+}
+
 proc clock_sink_arrivals {net} {
     set arrivals {}
     foreach iterm [$net getITerms] {
@@ -57,7 +67,7 @@ proc balance_clock_gates {rounds step_ps buffer} {
         }
         if {$round == 1} {
             set all [lsort -real $all]
-            set target [lindex $all [expr {[llength $all] * 9 / 10}]]
+            set target [lindex $all [balance_target_index [llength $all]]]
         }
 
         # Delay the early gates and macros by one buffer each
@@ -166,18 +176,34 @@ proc delay_register_tree {clock root_name buffer rounds} {
     }
 }
 
-proc view_insertion_delay {lib_file} {
+proc view_clock_tree_path {lib_file kind} {
     set channel [open $lib_file]
     set text [read $channel]
     close $channel
     set delays {}
-    foreach {match values} [regexp -all -inline {timing_type\s*:\s*max_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.eE+-]+)"} $text] {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;[^\}]*?values\s*\(\s*"([0-9.eE+-]+)"} $kind]
+    foreach {match values} [regexp -all -inline $pattern $text] {
         lappend delays $values
     }
     if {$delays eq {}} {
-        error "balance: no max_clock_tree_path in $lib_file"
+        error "balance: no ${kind}_clock_tree_path in $lib_file"
     }
-    return [tcl::mathfunc::max {*}$delays]
+    return [expr {$kind eq "max" ? [tcl::mathfunc::max {*}$delays] : [tcl::mathfunc::min {*}$delays]}]
+}
+
+# The partition's flops arrive between the view's min and max clock tree
+# paths after its clock pin. Aligning their latest flops to the engine's
+# median left the earliest ones a whole partition spread (83 ps at SS)
+# before it (eclock-2); CTS_PARTITION_INSERTION=middle aligns the middle of
+# that window instead.
+proc view_insertion_delay {lib_file} {
+    set late [view_clock_tree_path $lib_file max]
+    if {[info exists ::env(CTS_PARTITION_INSERTION)] && $::env(CTS_PARTITION_INSERTION) eq "middle"} {
+        set early [view_clock_tree_path $lib_file min]
+        puts [format "balance: partition insertion %.1f to %.1f ps, aligned at the middle" $early $late]
+        return [expr {($early + $late) / 2.0}]
+    }
+    return $late
 }
 
 proc delay_partition_clocks {clock insertion buffer step_ps rounds} {
@@ -234,7 +260,7 @@ proc balance_clock_leaves {clock rounds step_ps buffer} {
         lassign [flop_arrivals $clock] free gated
         if {$round == 1} {
             set all [lsort -real [concat $free $gated]]
-            set target [lindex $all [expr {[llength $all] * 9 / 10}]]
+            set target [lindex $all [balance_target_index [llength $all]]]
         }
 
         # Delay each early leaf buffer by one buffer ahead of its input

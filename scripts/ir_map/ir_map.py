@@ -14,6 +14,9 @@ parser.add_argument("--supply", type=float, default=0.7, help="supply voltage")
 parser.add_argument("--ground", action="store_true", help="the net is a ground, so drop is the voltage itself")
 parser.add_argument("--step", type=float, default=1.0, help="bin size in um")
 parser.add_argument("--scale", type=int, default=6, help="pixels per bin")
+parser.add_argument("--full-scale-mv", type=float, default=None,
+                    help="drop drawn in full red, so that maps before and after a change share one colour scale "
+                         "(default: the map's own worst drop); larger drops are drawn red too")
 arguments = parser.parse_args()
 
 # Read the pin voltages
@@ -44,11 +47,14 @@ for x, y, drop in points:
 worst = max(p[2] for p in points)
 worst_point = max(points, key=lambda p: p[2])
 
-# Colour from blue (no drop) through green and yellow to red (worst)
+# Colour from blue (no drop) through green and yellow to red (full scale)
+full_scale = worst if arguments.full_scale_mv is None else arguments.full_scale_mv / 1000.0
+if full_scale <= 0:
+    sys.exit("FAIL ir_map: the colour scale has no range")
 def colour(value):
     if value is None:
         return (0, 0, 0)
-    t = value / worst if worst > 0 else 0.0
+    t = min(1.0, value / full_scale)
     stops = [(0.0, (40, 40, 160)), (0.33, (40, 170, 60)), (0.66, (230, 210, 40)), (1.0, (220, 30, 30))]
     for (t0, c0), (t1, c1) in zip(stops, stops[1:]):
         if t <= t1:
@@ -72,4 +78,5 @@ png += chunk(b"IDAT", zlib.compress(bytes(raw), 9)) + chunk(b"IEND", b"")
 with open(arguments.image, "wb") as channel:
     channel.write(png)
 print(f"ir_map: worst drop {1000 * worst:.1f} mV ({100 * worst / arguments.supply:.2f}%) at ({worst_point[0]:.1f}, {worst_point[1]:.1f}) um")
+print(f"ir_map: colour scale 0 to {1000 * full_scale:.1f} mV")
 print(f"ir_map: wrote {arguments.image}")
