@@ -72,3 +72,5 @@ ir-4,a013774,dice_engine,grid trials for the VDD corner drop (engine_ir.tcl on c
 place-5,2e2b5fb,dice_gather,"detailed placement (closure build from synthesis, scratch build folder)",4.7,0.0,,,,7362,,"same flow settings as place-4 but the inputs' minimum delay back at 0; the same placement figures, since placement does not time hold"
 cts-5,2e2b5fb,dice_gather,clock tree,0.5,0.0,2.0,,,8025,,"flow figures of the two-corner session; 71.1 ps setup and 50.8 ps hold before repair; shift -1.2 ps, hold 10.0 ps after repair; 76 um2 more than cts-4 in hold buffers behind the inputs, whose minimum delay is 0 again"
 grt-5,2e2b5fb,dice_gather,"global route, 15 rounds, overflow left to detailed routing",-32.2,-244.5,2.6,184 (left to detailed routing),,8256,,"flow figures after repair, two-corner session (-188.3 ps and -39.6 ps before repair; shift -14.8 ps, hold 3.2 ps after its repair); worst path u_window.return_row[9] into head_ready through four long-wire buffers; detailed route started on it"
+eclock-2,6096a1c,dice_engine,"clock tree trial from eplace-8 (balance target at the 99th percentile, partitions aligned by the middle of the view's clock tree paths)",1.0,0.0,4.4,,,87267,,"estimated spread through the hierarchy at SS 139.4 -> 86.7 ps at placement parasitics (engine flops 620.2-678.8 -> 670.6-704.1 ps, partition pins 298.7-327.3 -> 395.8-398.2 ps); 3,056 balance delay buffers against 1,232; not routed"
+ir-5,6c8f963,dice_engine,"grid ECO stage 6_6_grid on a copy of the signoff-12 database, then the final database, GDS and signoff run --only drc,ir",,,,,,,,"own IR check 2.233% -> 1.752% VDD and 1.347% -> 1.743% VSS (as trial ir-4g); the command's ir 2.05% -> 1.944% VDD and 2.12% -> 2.295% VSS at its partition injection columns; check_power_grid connected"

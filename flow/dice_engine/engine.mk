@@ -107,11 +107,17 @@ $(IR_DIR)/dice_engine/ir.txt: $(ENGINE)/5_place.odb $(IR_DIR)/dice_gather/ir.txt
 		$(OPENROAD) -gui flow/ir/ir.tcl 2>&1 | tee $(@D)/ir.log
 	@test -s $@
 
-# Clock tree, routing and final database
+# Clock tree, routing and final database. The engine's tree balances its
+# branches to the 99th percentile of the free flops, and each partition's
+# clock pin so that the middle of the view's clock tree paths meets the
+# engine's median flop (eclock-2: about 139 ps through the hierarchy at
+# placement parasitics down to about 87 ps, with 1,824 more delay buffers).
+ENGINE_BALANCE_QUANTILE = 0.99
 ENGINE_BACK_ENV = $(ENGINE_STAGE_ENV) VIEWS=$(ENGINE_VIEWS) PARTITION_MASTER_SYNC=1 CORNERS="SS FF" OPEN_TCL=flow/dice_engine/open.tcl \
 	CTS_MACRO_TCL=flow/dice_engine/macro_clocks.tcl SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \
 	SDC_SHIFT=flow/sdc/dice_engine_shift.sdc CTS_REGISTER_ROOT=core_clk_regs CTS_PARTITION_VIEW=$(ENGINE_VIEWS)/dice_gather_SS.lib SCAN_RESTITCH=1 \
-	PRE_GRT_TCL=flow/dice_engine/partition_blockage.tcl GRT_ALLOW_CONGESTION=15
+	PRE_GRT_TCL=flow/dice_engine/partition_blockage.tcl GRT_ALLOW_CONGESTION=15 \
+	CTS_BALANCE_QUANTILE=$(ENGINE_BALANCE_QUANTILE) CTS_PARTITION_INSERTION=middle
 ENGINE_CELL_GDS = $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: engine-cts engine-grt engine-route engine-final
