@@ -7,7 +7,11 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R14 come from that review, and S1 to S6 from a
 second reading of the plan and the requirements, in which no case was run.
 Findings F1 to F6 come from a later reading of the RTL, the models and the
-run records against the plan. Every fix is part of the Specification, except
+run records against the plan. Findings G1 to G5 come from a review of the
+engine's clock alignment through the hierarchy (run ``eclock-2``), in which
+the tree-stage databases before and after the change were timed at SS and FF
+in sessions of one corner, with placement parasitics and the partition views
+that the trial used. Every fix is part of the Specification, except
 where a row says otherwise.
 
 Each row names the run that covers it. A row stays open, with its figure,
@@ -319,3 +323,67 @@ partition cycle model are described in the Models document and pass in
        figure.
      - This table
      - passed
+   * - G1
+     - With the partitions clocked 16 to 46 ps later against the engine's
+       flops at SS (3 to 29 ps at FF), crossings out of the partitions lose
+       38 ps of setup at SS on the worst path (96.3 ps left by the views)
+       and crossings into them lose 8.6 ps of hold at FF (27.8 ps left).
+       Both classes read optimistic by their views (``crossing-1``), and flat
+       hold at FF already failed by 2.8 ps (``own-4``). The other two
+       directions gain: engine-to-partition setup at SS by about 35 ps, and
+       partition-to-engine hold failures at SS fall from 225 to 0.
+     - serious
+     - Flat timing at SS and FF on the routed engine built with the change
+       and the views with derate margins decides it.
+     - Flat timing (``make flat-timing``) on the next routed engine
+     - open
+   * - G2
+     - The view's minimum clock tree path (240.7 ps at SS) is an early
+       arrival, 8.8 ps before the partition's earliest late arrival
+       (258.3 ps), and the view holds no derate, so the middle of the view's
+       paths is not the middle of the partition's flops. The trial's
+       estimate of 86.7 ps through the hierarchy is by that window; by the
+       flops' late arrivals it is about 69 to 71 ps at SS (72.5 ps with the
+       partition's derate) and 58 ps at FF.
+     - minor
+     - The two errors nearly cancel in the trial (the derate adds about
+       14 ps late). The Specification (Clock trees) states the estimate;
+       flat timing measures it.
+     - ``eclock-2``, flat timing on the next routed engine
+     - open
+   * - G3
+     - The 99th-percentile target adds 1,824 delay buffers and 16.6% of
+       clock power (10.07 to 11.73 mW at SS, about 2.2 mW at the virus
+       vector, about 0.1 mV of static drop against the own check's 0.33 mV
+       margin) and 421 hold buffers, for about 7 ps of spread over the 90th
+       percentile with the same alignment.
+     - minor
+     - Kept for the margin under 100 ps. The partitions are now aligned
+       with the middle of the engine's 1st and 99th percentiles rather than
+       its median, which is the same point at the 99th percentile and
+       about 14 ps later at the 90th.
+     - IR at the next engine sign-off
+     - open
+   * - G4
+     - The alignment is computed at SS only. At FF the partition tree
+       scales by 0.661 and the engine's by 0.60, so the partitions sit 7 to
+       14 ps behind the engine's median at FF against 7 to 10 ps ahead at
+       SS. The spread at FF is 65.5 ps (87.2 ps before).
+     - minor
+     - Holds for skew. Its share of the FF hold loss is part of G1.
+     - ``eclock-2``
+     - passed for skew, hold open under G1
+   * - G5
+     - A misspelt ``CTS_PARTITION_INSERTION`` fell back to the old alignment
+       without a word, and a balance quantile of 0.9997 or more would take a
+       falling-edge test-clock flop at about 10.36 ns as the target. The
+       SRAM clock pins stay on undelayed nets when their leaf gets delay
+       buffers, up to 36 ps ahead of the engine's median at SS, with slack
+       to spare. The integration notes' insertion delays move by about
+       50 ps at SS and 29 ps at FF with the change.
+     - minor
+     - The tree stage stops on an unknown alignment and on a quantile
+       outside 0.5 to 0.99. The SRAM clocks and the insertion table are
+       taken up with the next routed engine.
+     - ``flow/scripts/balance.tcl``
+     - passed for the settings, the rest open

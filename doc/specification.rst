@@ -781,11 +781,19 @@ arrivals at SS from about 90 ps to about 60 ps.
 In the engine, the SRAMs are taken off the clock net before the tree is
 built and then joined to the leaf net of the nearest flip-flop that no clock
 gate drives. This keeps them out of a separate macro tree, which would clock
-them well before the flip-flops around them. The partitions' clock pins
-stay on the tree, and the tree builder clocks them early by the insertion
-delay that their Liberty views give (``max_clock_tree_path``), so that the
-partitions' flip-flops and the engine's meet in time. The balance step leaves
-the partitions' pins alone for that reason.
+them well before the flip-flops around them. The partitions' clock pins are
+fed from a buffer at the root, and the engine's register tree is delayed at
+its root until the partitions' flip-flops and the engine's meet in time. The
+engine balances its gates and leaf buffers to the 99th percentile of its
+flip-flops instead of the 90th, which narrows its own spread from about
+59 ps to about 34 ps at SS. Each partition's clock pin is then delayed until
+the pin's arrival plus the middle of the view's clock tree paths
+(``min_clock_tree_path`` and ``max_clock_tree_path``) meets the middle of the
+engine's 1st and 99th percentiles, so that the partition's window of about
+67 ps and the engine's share a centre (run ``eclock-2``). The view's minimum
+path is an early arrival, about 9 ps before the partition's earliest late
+arrival at SS, and the view holds no derate, so the centre is an estimate
+that flat timing checks.
 
 After the tree, the constraints are read again with propagated clocks, so
 that the port budgets count from the tree's mean arrival, and setup and hold

@@ -53,9 +53,24 @@ estimates them, on each run's ``6_1_cts_tree`` database.
      - 87,043
      - 87,267
 
+The view's window is wider than the partition's flops. In the routed
+partition that the views were written from, timed at SS as the view is
+(no derate, no driving cell on the clock port), the flops arrive 258.3 to
+325.0 ps after the pin (median 288.0 ps) and the eight SRAM clock pins 256.2
+to 303.6 ps; the view's minimum clock tree path of 240.7 ps is earlier than
+any of them. By the flops' own window the trial's partition flops lie at
+654.1 to 723.2 ps and the spread through the hierarchy is about 69 ps
+(``ects-7``: 557.0 to 678.8 ps, about 122 ps).
+
 The partitions now sit inside the engine's window. What is left is set by
 the partition's own window of 84 ps, which its own tree must narrow, and
 the estimate does not hold routed wires, the early derate or the FF corner.
 The tree was not routed, so the routed figures are open. Both settings are
 now the engine's defaults (``flow/dice_engine/engine.mk``); the engine build
-in flight (``ects-7`` onward) keeps the old ones.
+in flight (``ects-7`` onward) keeps the old ones. A review of the trial
+(Design review, G1 to G5) timed both tree databases at SS and FF: 65.5 ps
+at FF (87.2 ps before), crossings out of the partitions 38 ps less setup at
+SS and crossings into them 8.6 ps less hold at FF, clock power 16.6% higher.
+After the review the partitions are aligned with the middle of the engine's
+1st and 99th percentiles rather than its median (the same point at the
+99th-percentile target), and the stage stops on an unknown setting.

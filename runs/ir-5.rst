@@ -50,3 +50,16 @@ Maps, on the engine's colour scale (full red at 16.8 mV, 2.4%):
 ``doc/img/ir/dice_engine_virus_VDD_signoff12.png`` and
 ``dice_engine_virus_VSS_signoff12.png`` before, ``..._ir5.png`` after, both
 from the command's voltage tables.
+
+The same run's ``drc`` check found no marker beyond the 1,011 M4.W.3
+markers of the pending row ``dice_engine:drc:rule/M4.W.3`` (5,730 s at
+``-j 2``)::
+
+    OPEN  drc          3 of 4 items passed, 5730 s
+            fail rule/M4.W.3: 1011 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (97.57, 351.54) in dice_engine ...
+            note: the deck ran on 219 of the die's 1092 windows; --seed draws others
+
+The deck samples 219 of 1,092 windows, and which of them cover the widened
+outer M9 straps and the 1 um end gaps of the side-edge M9 straps was not
+checked, so the wide-metal and end-of-line rules of M9 at those shapes stay
+unproven until a whole sign-off run on the rebuilt engine.

@@ -108,10 +108,10 @@ $(IR_DIR)/dice_engine/ir.txt: $(ENGINE)/5_place.odb $(IR_DIR)/dice_gather/ir.txt
 	@test -s $@
 
 # Clock tree, routing and final database. The engine's tree balances its
-# branches to the 99th percentile of the free flops, and each partition's
-# clock pin so that the middle of the view's clock tree paths meets the
-# engine's median flop (eclock-2: about 139 ps through the hierarchy at
-# placement parasitics down to about 87 ps, with 1,824 more delay buffers).
+# branches to the 99th percentile of its flops, and each partition's clock
+# pin so that the middle of the view's clock tree paths meets the middle of
+# the engine's flops (eclock-2: about 122 ps through the hierarchy at
+# placement parasitics down to about 70 ps, with 1,824 more delay buffers).
 ENGINE_BALANCE_QUANTILE = 0.99
 ENGINE_BACK_ENV = $(ENGINE_STAGE_ENV) VIEWS=$(ENGINE_VIEWS) PARTITION_MASTER_SYNC=1 CORNERS="SS FF" OPEN_TCL=flow/dice_engine/open.tcl \
 	CTS_MACRO_TCL=flow/dice_engine/macro_clocks.tcl SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 \

@@ -11,6 +11,10 @@ proc balance_target_index {count} {
     if {[info exists ::env(CTS_BALANCE_QUANTILE)]} {
         set quantile $::env(CTS_BALANCE_QUANTILE)
     }
+    # Above 0.99 the target can land on the slow test clock's flops
+    if {![string is double -strict $quantile] || $quantile < 0.5 || $quantile > 0.99} {
+        error "balance: CTS_BALANCE_QUANTILE $quantile is outside 0.5 to 0.99"
+    }
     return [expr {min($count - 1, int($count * $quantile))}]
 }
 
@@ -196,9 +200,32 @@ proc view_clock_tree_path {lib_file kind} {
 # median left the earliest ones a whole partition spread (83 ps at SS)
 # before it (eclock-2); CTS_PARTITION_INSERTION=middle aligns the middle of
 # that window instead.
+proc partition_alignment {} {
+    set alignment max
+    if {[info exists ::env(CTS_PARTITION_INSERTION)]} {
+        set alignment $::env(CTS_PARTITION_INSERTION)
+    }
+    if {$alignment ni {max middle}} {
+        error "balance: CTS_PARTITION_INSERTION $alignment is neither max nor middle"
+    }
+    return $alignment
+}
+
+# The engine's flops that a partition is aligned with: their median, or with
+# the middle alignment the middle of their 1st and 99th percentiles, so that
+# the two windows share a centre
+proc engine_flop_centre {arrivals} {
+    if {[partition_alignment] eq "max"} {
+        return [median $arrivals]
+    }
+    set arrivals [lsort -real $arrivals]
+    set count [llength $arrivals]
+    return [expr {([lindex $arrivals [expr {$count / 100}]] + [lindex $arrivals [expr {$count * 99 / 100}]]) / 2.0}]
+}
+
 proc view_insertion_delay {lib_file} {
     set late [view_clock_tree_path $lib_file max]
-    if {[info exists ::env(CTS_PARTITION_INSERTION)] && $::env(CTS_PARTITION_INSERTION) eq "middle"} {
+    if {[partition_alignment] eq "middle"} {
         set early [view_clock_tree_path $lib_file min]
         puts [format "balance: partition insertion %.1f to %.1f ps, aligned at the middle" $early $late]
         return [expr {($early + $late) / 2.0}]
@@ -211,7 +238,7 @@ proc delay_partition_clocks {clock insertion buffer step_ps rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
         lassign [flop_arrivals $clock] free gated
-        set target [median [concat $free $gated]]
+        set target [engine_flop_centre [concat $free $gated]]
         set moved 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
@@ -310,7 +337,7 @@ proc delay_engine_root {clock insertion buffer step_ps} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
     lassign [flop_arrivals $clock] free gated
-    set engine [median [concat $free $gated]]
+    set engine [engine_flop_centre [concat $free $gated]]
     set latest 0.0
     set root ""
     foreach inst [$block getInsts] {
