@@ -11,6 +11,9 @@ its gather partition.
 * `Integration <integration.rst>`_ gives the outline, pins, fabric bands,
   clocks, budgets, resets, test, power and views that you need to place the
   engine.
+* `Static IR drop <power.rst>`_ gives the maps of the virus vector at both
+  levels, before and after each grid change, and the worst drop of each
+  rail.
 * `Models <models.rst>`_ gives the protocol models, the cycle model and
   their results.
 * `Design review <design_review.rst>`_ lists the faults found in the plan,

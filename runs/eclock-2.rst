@@ -74,3 +74,8 @@ SS and crossings into them 8.6 ps less hold at FF, clock power 16.6% higher.
 After the review the partitions are aligned with the middle of the engine's
 1st and 99th percentiles rather than its median (the same point at the
 99th-percentile target), and the stage stops on an unknown setting.
+
+The trial's global route was started at 4 threads and stopped in its first
+repair, when the engine build with the rebuilt partition's views took the
+cores; before repair it read -77.7 ps setup and -91.9 ps hold (``ects-7``'s
+route: -103.6 ps and -77.0 ps).

@@ -1,0 +1,135 @@
+Static IR drop
+==============
+
+The engine and its partitions share the specification's 2.4% of static drop
+at the virus vector's power (3% at 1.25 times that power) as 1.8% for the
+engine's grid, from the bumps to every engine cell and partition pin, and
+0.6% for a partition's grid, from its pins to its cells. This document gives
+the maps of the virus vector at each level and rail, before and after each
+grid change, and the table of the worst drops.
+
+You can draw the maps of a sign-off run with ``make ir-maps`` (both levels,
+from the command's ``ir/NET.voltage.csv``). Every map of a level shares one
+colour scale, from blue at no drop to red at full scale: 5.6 mV (0.8%) for
+the partition and 16.8 mV (2.4%) for the engine. Black is where the table
+has no node, such as macros and, at the engine, the partitions, whose own
+maps stand beside.
+
+Worst drop of each rail
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and rail
+     - Run
+     - Worst drop
+     - Where
+     - Grid
+   * - Partition VDD
+     - ``signoff-1``
+     - 2.65%
+     - fabric bands
+     - first grid: M5 straps 0.12 um every 5.4 um, no M6 pairs at the band
+       edges
+   * - Partition VDD
+     - ``signoff-3``
+     - 0.714%
+     - middle fabric band above the banks
+     - M6 pairs at the band edges, M5 straps 0.216 um every 2.7 um on
+       two-cut stacks
+   * - Partition VDD, VSS
+     - ``signoff-11``
+     - 0.695%, 0.654%
+     - middle fabric band above the banks, near (100, 46) um
+     - as ``signoff-3``
+   * - Engine VDD, VSS, the command's figure
+     - ``signoff-5``
+     - 2.09%, 2.13%
+     - partition 1's injection column near (212, 48) um
+     - first engine grid
+   * - Engine VDD, VSS, the command's figure
+     - ``signoff-12``
+     - 2.05%, 2.12%
+     - partition 1's injection column (212.3, 48.2) um
+     - as built, M7 straps twice as dense over the partitions
+   * - Engine VDD, VSS, own check
+     - ``ir-3``
+     - 2.233%, 1.347%
+     - partition 1's south-east corner (275.0, 2.0) um; partition 0's
+       south-west corner (95.8, 1.6) um
+     - as ``signoff-12``
+   * - Engine VDD, VSS, own check
+     - ``ir-5``
+     - 1.752%, 1.743%
+     - partition 1's south-east corner (275.0, 2.0) um; (274.7, 1.6) um
+     - grid ECO at the south and north edges (stage ``6_6_grid``)
+   * - Engine VDD, VSS, the command's figure
+     - ``ir-5``
+     - 1.944%, 2.295%
+     - injection columns of partitions 3 and 1
+     - as the line above
+
+The engine's own check (``make engine-ir-own``) stands in for the command's
+figure, because the command feeds each partition's whole current at the
+midpoints of its 18 M6 pin shapes, tied to one node, while the engine lands
+882 via arrays on each rail's pins of each partition (pending row
+``dice_engine:ir``, runs ``ir-2`` and ``ir-3``). The own check draws each
+partition's current at its 1,008 pin vias, as the partition's own run draws
+it.
+
+What fixed each hot spot
+------------------------
+
+In the partition, the first grid fed the cells in the fabric bands along M5
+from M6 straps far from the band edges (``signoff-1``). A VDD and VSS pair of
+M6 straps at each band edge, and M5 straps twice as wide and twice as dense,
+brought the drop from 2.65% to 0.714% (``pdn-1`` trials, ``signoff-3``). The
+rest sits above the middle banks, where the crossbar routes take the M5
+tracks. The flow now places the M5 straps every 1.8 um.
+
+At the engine, the corners of the die lie about 95 um from a VDD bump and
+53 um from a VSS bump, because the edge rows of the bump lattice hold two VDD
+bumps against three VSS bumps, and the banks along the south and north edges
+draw most of each partition's current. The grid ECO hands every second VSS
+M8 strap within 34 um of those edges and the side-edge M9 straps within
+90 um of them to VDD, adds a VDD M8 strap along the south edge and widens the
+outer VDD M9 straps into the free edge (trials ``ir-4a`` to ``ir-4g``). It
+runs on the routed database, above the engine's signal layers.
+
+Maps
+----
+
+Partition, ``signoff-11`` (the grid of ``signoff-3``), VDD and VSS:
+
+.. image:: img/ir/dice_gather_virus_VDD_signoff11.png
+.. image:: img/ir/dice_gather_virus_VSS_signoff11.png
+
+The first partition maps (``signoff-1``, ``dice_gather_virus_*_before.png``)
+and those of ``signoff-3`` were drawn each on its own scale, and their tables
+are no longer kept, so they are not drawn again on the common scale.
+
+Engine, the command's tables, before (``signoff-12``) and after (``ir-5``)
+the grid ECO:
+
+.. image:: img/ir/dice_engine_virus_VDD_signoff12.png
+.. image:: img/ir/dice_engine_virus_VDD_ir5.png
+.. image:: img/ir/dice_engine_virus_VSS_signoff12.png
+.. image:: img/ir/dice_engine_virus_VSS_ir5.png
+
+Engine, the own check's tables, before (``ir-3``) and after (``ir-5``):
+
+.. image:: img/ir/dice_engine_own_VDD_ir3.png
+.. image:: img/ir/dice_engine_own_VDD_ir5.png
+.. image:: img/ir/dice_engine_own_VSS_ir3.png
+.. image:: img/ir/dice_engine_own_VSS_ir5.png
+
+The first engine maps at virus power (``signoff-5``) were drawn on their own
+scale and their tables are no longer kept.
+
+Open
+----
+
+The partition's drop with M5 straps every 1.8 um, the engine's drop on the
+rebuilt engine with the grid ECO, and the drop of both levels together are
+not yet measured by a whole sign-off run.
