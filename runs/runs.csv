@@ -74,3 +74,5 @@ cts-5,2e2b5fb,dice_gather,clock tree,0.5,0.0,2.0,,,8025,,"flow figures of the tw
 grt-5,2e2b5fb,dice_gather,"global route, 15 rounds, overflow left to detailed routing",-32.2,-244.5,2.6,184 (left to detailed routing),,8256,,"flow figures after repair, two-corner session (-188.3 ps and -39.6 ps before repair; shift -14.8 ps, hold 3.2 ps after its repair); worst path u_window.return_row[9] into head_ready through four long-wire buffers; detailed route started on it"
 eclock-2,6096a1c,dice_engine,"clock tree trial from eplace-8 (balance target at the 99th percentile, partitions aligned by the middle of the view's clock tree paths)",1.0,0.0,4.4,,,87267,,"estimated spread through the hierarchy at SS 139.4 -> 86.7 ps at placement parasitics (engine flops 620.2-678.8 -> 670.6-704.1 ps, partition pins 298.7-327.3 -> 395.8-398.2 ps); 3,056 balance delay buffers against 1,232; not routed"
 ir-5,6c8f963,dice_engine,"grid ECO stage 6_6_grid on a copy of the signoff-12 database, then the final database, GDS and signoff run --only drc,ir",,,,,,,,"own IR check 2.233% -> 1.752% VDD and 1.347% -> 1.743% VSS (as trial ir-4g); the command's ir 2.05% -> 1.944% VDD and 2.12% -> 2.295% VSS at its partition injection columns; check_power_grid connected"
+egrt-4,14f1a6f,dice_engine,"global route of ects-7 (old partition views, 15 rounds, overflow left to detailed routing)",-67.6,-167.9,6.4,8 (left to detailed routing),,,,"flow figures after repair, two-corner session (-103.6 ps and -77.0 ps before repair; shift +6.8 ps, hold +10.0 ps after its repair); worst paths are the enables of two of the ingress's large clock gates (_72609_, _72604_), whose clock pins arrive at 368 ps against 663 ps at the launching flop, through 14 cells from next_table_left; not routed further, since the engine build on the rebuilt partition's views (b2, with eclock-2's tree settings) replaces it"
+eviews-2,working tree on a65e830,dice_engine,"engine hand-off views (make engine-views on links to the signoff-13 databases, scratch build folder)",,,,,,108083,,"derate margins added to 2,239 setup and hold values of 560 inputs (SS +11.4 to +61.3 ps setup, +15.7 to +43.9 ps hold; FF +7.1 to +32.5 and +10.0 to +32.6 ps); core_clk clock tree paths from every register and macro clock pin and each partition pin plus its view's own paths (FF max 182.0 -> 397.6 ps rise, now above the 270.7 ps min); area the outline with its semicolon; VDD and VSS as pg_pin groups; each view read back by OpenSTA; engine-views-fault: 0 cases not caught, with a new case of a partition view without clock tree paths; the view against the engine inside a top not compared again"

@@ -221,7 +221,8 @@ $(ENGINE_HANDOFF)/dice_engine.spef: $(ENGINE)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The view script must stop on a broken bump landing and on untimed ports
+# The view script must stop on a broken bump landing, on untimed ports and
+# on a partition view without clock tree paths
 .PHONY: engine-views-fault
 engine-views-fault: $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef
 	$(ENGINE_VIEW_ENV) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RUNTIME) tests/faults/engine_views.sh $(BUILD)/faults/engine_views

@@ -2,7 +2,8 @@
 # Deliberate faults for the engine views
 
 # The view script must stop on a supply pin that is no whole bump landing,
-# and on a Liberty view in which the scan ports have no arc. Run from make
+# on a Liberty view in which the scan ports have no arc and on a partition
+# view without clock tree paths. Run from make
 # (engine-views-fault), which sets the kit and view variables.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -57,6 +58,40 @@ fi
 expect_failure held_scan "ports without an arc in the Liberty view" \
     VIEWS="$fault_dir/held_scan" CORNER=FF \
     SDC=flow/sdc/dice_engine_func.sdc CLOCK_PORTS="core_clk tck" VIEW_FREE_PORTS="scan_en"
+
+# Give the partition a view without its clock tree paths, which the
+# engine's own clock tree paths are built on
+echo "fault: writing a partition view without clock tree paths"
+mkdir -p "$fault_dir/no_tree_views"
+python3 - "$PARTITION_VIEWS/dice_gather_FF.lib" "$fault_dir/no_tree_views/dice_gather_FF.lib" <<'EOF'
+import re
+import sys
+
+lines = open(sys.argv[1]).read().split("\n")
+kept = []
+group = None
+for line in lines:
+    if group is None and re.match(r"^\s*timing\(\)\s*\{", line):
+        group = [line]
+        indent = len(line) - len(line.lstrip())
+        continue
+    if group is not None:
+        group.append(line)
+        if line.strip() == "}" and len(line) - len(line.lstrip()) == indent:
+            if not any("clock_tree_path" in item for item in group):
+                kept.extend(group)
+            group = None
+        continue
+    kept.append(line)
+open(sys.argv[2], "w").write("\n".join(kept))
+EOF
+if grep -q clock_tree_path "$fault_dir/no_tree_views/dice_gather_FF.lib"; then
+    echo "fault: the partition view still has clock tree paths"
+    exit 1
+fi
+expect_failure no_tree "views: no min_clock_tree_path (rise) on core_clk" \
+    PARTITION_VIEWS="$fault_dir/no_tree_views" VIEWS="$fault_dir/no_tree" CORNER=FF \
+    SDC=flow/sdc/dice_engine_func.sdc CLOCK_PORTS="core_clk tck" VIEW_FREE_PORTS="test_mode scan_en scan_in[*]"
 
 echo "fault: $failures cases not caught"
 exit $failures
