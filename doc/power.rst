@@ -43,6 +43,11 @@ Worst drop of each rail
      - 0.695%, 0.654%
      - middle fabric band above the banks, near (100, 46) um
      - as ``signoff-3``
+   * - Partition VDD, VSS
+     - ``signoff-14``
+     - **0.568%**, **0.542%**
+     - the same band, (99.9, 46.2) and (101.4, 45.9) um
+     - M5 straps every 1.8 um
    * - Engine VDD, VSS, the command's figure
      - ``signoff-5``
      - 2.09%, 2.13%
@@ -85,8 +90,10 @@ In the partition, the first grid fed the cells in the fabric bands along M5
 from M6 straps far from the band edges (``signoff-1``). A VDD and VSS pair of
 M6 straps at each band edge, and M5 straps twice as wide and twice as dense,
 brought the drop from 2.65% to 0.714% (``pdn-1`` trials, ``signoff-3``). The
-rest sits above the middle banks, where the crossbar routes take the M5
-tracks. The flow now places the M5 straps every 1.8 um.
+rest sat above the middle banks, where the crossbar routes take the M5
+tracks. M5 straps every 1.8 um took it to 0.568% (``signoff-14``), at the
+cost of 184 overflowed global routing tiles at the partition's centre, which
+the detailed route cleared.
 
 At the engine, the corners of the die lie about 95 um from a VDD bump and
 53 um from a VSS bump, because the edge rows of the bump lattice hold two VDD
@@ -104,6 +111,11 @@ Partition, ``signoff-11`` (the grid of ``signoff-3``), VDD and VSS:
 
 .. image:: img/ir/dice_gather_virus_VDD_signoff11.png
 .. image:: img/ir/dice_gather_virus_VSS_signoff11.png
+
+Partition, ``signoff-14`` (M5 straps every 1.8 um), VDD and VSS:
+
+.. image:: img/ir/dice_gather_virus_VDD_signoff14.png
+.. image:: img/ir/dice_gather_virus_VSS_signoff14.png
 
 The first partition maps (``signoff-1``, ``dice_gather_virus_*_before.png``)
 and those of ``signoff-3`` were drawn each on its own scale, and their tables
@@ -130,6 +142,7 @@ scale and their tables are no longer kept.
 Open
 ----
 
-The partition's drop with M5 straps every 1.8 um, the engine's drop on the
-rebuilt engine with the grid ECO, and the drop of both levels together are
-not yet measured by a whole sign-off run.
+The engine's drop on the rebuilt engine with the grid ECO and the drop of
+both levels together are not yet measured by a whole sign-off run. The
+partition's 0.568% and the engine's own 1.752% add to 2.32% against the
+2.4% total, with margins of 0.2 mV and 0.3 mV in the two shares.

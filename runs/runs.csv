@@ -76,3 +76,9 @@ eclock-2,6096a1c,dice_engine,"clock tree trial from eplace-8 (balance target at 
 ir-5,6c8f963,dice_engine,"grid ECO stage 6_6_grid on a copy of the signoff-12 database, then the final database, GDS and signoff run --only drc,ir",,,,,,,,"own IR check 2.233% -> 1.752% VDD and 1.347% -> 1.743% VSS (as trial ir-4g); the command's ir 2.05% -> 1.944% VDD and 2.12% -> 2.295% VSS at its partition injection columns; check_power_grid connected"
 egrt-4,14f1a6f,dice_engine,"global route of ects-7 (old partition views, 15 rounds, overflow left to detailed routing)",-67.6,-167.9,6.4,8 (left to detailed routing),,,,"flow figures after repair, two-corner session (-103.6 ps and -77.0 ps before repair; shift +6.8 ps, hold +10.0 ps after its repair); worst paths are the enables of two of the ingress's large clock gates (_72609_, _72604_), whose clock pins arrive at 368 ps against 663 ps at the launching flop, through 14 cells from next_table_left; not routed further, since the engine build on the rebuilt partition's views (b2, with eclock-2's tree settings) replaces it"
 eviews-2,working tree on a65e830,dice_engine,"engine hand-off views (make engine-views on links to the signoff-13 databases, scratch build folder)",,,,,,108083,,"derate margins added to 2,239 setup and hold values of 560 inputs (SS +11.4 to +61.3 ps setup, +15.7 to +43.9 ps hold; FF +7.1 to +32.5 and +10.0 to +32.6 ps); core_clk clock tree paths from every register and macro clock pin and each partition pin plus its view's own paths (FF max 182.0 -> 397.6 ps rise, now above the 270.7 ps min); area the outline with its semicolon; VDD and VSS as pg_pin groups; each view read back by OpenSTA; engine-views-fault: 0 cases not caught, with a new case of a partition view without clock tree paths; the view against the engine inside a top not compared again"
+eclock-3,working tree on 7e0eb2f,dice_engine,"clock tree trials from the b2 placement for the large clock gates' enables (scratch build folders)",-0.1,-0.1,6.1,,,,,"not taken: (a) 25 gates over 128 loads split into 53 clones by position: worst enable -340.6 -> -610.3 ps before repair at the tree stage, since the enable net reached four gates unbuffered and the clones' clock pins came no later; (b) the gates balanced again after the register tree's delay: gate _72604_ clocked 465.8 -> 491.5 ps against its flops at about 692 ps, worst enable -344.0 ps before repair, engine flops 685.4-720.1 ps with 2,258 balance buffers against 3,056; the gated branches keep three leaf delay buffers because the gate's latest flop already meets the target. Registering or retiming the enable, or a gate placed at its flops with its subtree built first, remains"
+route-3,2e2b5fb,dice_gather,"detailed route of grt-5 (closure build)",,,,0,0,,,"184 overflowed global tiles resolved: 22,411 violations after the first iteration, 0 after 27 iterations (16:55 to 18:42 at 6 threads)"
+eco-3,2e2b5fb,dice_gather,"sizing ECO with reroute",-10.0,,10.0,,0,,,"-68.4 ps setup and -2.6 ps hold on the detailed route before repair; 423 cells changed and 7,187 nets routed again to 0 violations (shift +2.5 ps); figure before routing"
+vt-3,6c8f963,dice_gather,"threshold-voltage ECO and final database",-23.6,-111.4,9.6,,,,39129,"sessions of one corner: SS setup -23.6 ps before and after 29 swaps (9 paths under 3 ps, none improved past the worst), FF hold 9.6 ps; the final stage's two-corner session reads -54.0 ps and the sign-off -12.3 ps on the same resp_ready path, whose input budget each session counts from the reference register that it picks (not compared); views with derate margins 0 to 28.2 ps (SS), 19.9 ps (TT), 17.2 ps (FF)"
+own-5,6c8f963,dice_gather,"own clock skew script on the final partition (scripts/clock_skew.tcl)",,,,,,,,"SS 87.8 ps over 4,620 sinks against 80 (earliest bank 2's SRAM clock, latest u_window.return_half[62]); FF 58.5 ps passes"
+signoff-14,6c8f963,dice_gather,sign-off of the closure build (runs place-5 to vt-3),-12.3,-43.4,9.6,0,0,5394,39129,"SIGNOFF OPEN: 27 passed; open slack (-12.3 ps setup at SS in func and bist on 5 endpoints, resp_ready into pending[4:0]; shift +9.0 ps) and electrical (18 slew pins at SS, worst 416 ps); ir passes at 0.568% VDD and 0.542% VSS (53.6 mW); a first run the same day failed only because the pending row for ir no longer held and the figures were not recorded"
