@@ -82,3 +82,4 @@ eco-3,2e2b5fb,dice_gather,"sizing ECO with reroute",-10.0,,10.0,,0,,,"-68.4 ps s
 vt-3,6c8f963,dice_gather,"threshold-voltage ECO and final database",-23.6,-111.4,9.6,,,,39129,"sessions of one corner: SS setup -23.6 ps before and after 29 swaps (9 paths under 3 ps, none improved past the worst), FF hold 9.6 ps; the final stage's two-corner session reads -54.0 ps and the sign-off -12.3 ps on the same resp_ready path, whose input budget each session counts from the reference register that it picks (not compared); views with derate margins 0 to 28.2 ps (SS), 19.9 ps (TT), 17.2 ps (FF)"
 own-5,6c8f963,dice_gather,"own clock skew script on the final partition (scripts/clock_skew.tcl)",,,,,,,,"SS 87.8 ps over 4,620 sinks against 80 (earliest bank 2's SRAM clock, latest u_window.return_half[62]); FF 58.5 ps passes"
 signoff-14,6c8f963,dice_gather,sign-off of the closure build (runs place-5 to vt-3),-12.3,-43.4,9.6,0,0,5394,39129,"SIGNOFF OPEN: 27 passed; open slack (-12.3 ps setup at SS in func and bist on 5 endpoints, resp_ready into pending[4:0]; shift +9.0 ps) and electrical (18 slew pins at SS, worst 416 ps); ir passes at 0.568% VDD and 0.542% VSS (53.6 mW); a first run the same day failed only because the pending row for ir no longer held and the figures were not recorded"
+eb2-1,c5a25a3,dice_engine,"engine build from synthesis on the signoff-14 partition's routed views (scratch build folder b2): synthesis, floorplan, placement and clock tree with eclock-2's settings",1.0,0.0,4.5,,,87257,,"engine synthesis identical in size to synth-4; placement 85,198 um2; clock tree: worst clock-gate enable -340.6 ps before repair, shift +7.9 ps and hold +10.0 ps after its repair (8,963 hold buffers), func +1.0 ps and hold +4.5 ps after repair; global route running at the stop (-130.1 ps and -106.3 ps before repair)"
