@@ -153,18 +153,23 @@ $(GATHER)/6_6_vt.odb: $(GATHER)/6_6_vt_hold.odb flow/scripts/eco_vt.tcl
 	$(GATHER_BACK_ENV) CORNERS=SS ECO_VT_STEP=check SPEF_IN=$(GATHER_VT_IN) \
 	  STAGE_IN=6_6_vt_hold STAGE_OUT=6_6_vt $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(GATHER)/logs/6_6_vt.log
 
-# Third ECO stage, on the threshold-voltage ECO: slew repaired by sizing (a
-# buffer where sizing is not enough), a repeater halfway along the first net
-# of each input that misses the setup margin over more than 30 um, a delay
-# cell ahead of each clock leaf driver whose sinks come more than 75 ps
-# before the latest sink, and hold repair; the scan enable tree keeps its
-# wires. Not on the final path: sizing a flip-flop for slew rerouted its
-# clock leaf net with a 57 ps detour, and hold failed by 42 ps (wire-1).
+# Third ECO stage, on the threshold-voltage ECO: slew repaired by sizing
+# gates (a flip-flop, or a net that sizing does not clear, gets a buffer), a
+# delay cell ahead of each clock leaf driver whose sinks come more than 75 ps
+# before the latest sink, two delay cells at the clock pin of each clock
+# gate whose enable misses the setup margin and ahead of the leaf driver of
+# each flip-flop that does (resp_ready into _53094_ and pending[4:0]), and
+# hold repair; the scan enable tree keeps its wires. Flip-flops keep their
+# size, since a resized flip-flop's clock leaf net is routed again: in
+# wire-1 that came back with a 57 ps detour and failed hold by 42 ps. The
+# repeater on resp_ready's long first net (wire-1, wire-2) is left out: read
+# as sign-off reads it, it made the path 18 ps slower (wire-2).
 GATHER_WIRE_ENV = ECO_ELECTRICAL=1 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SLEW_ROUNDS=8 ECO_TIMING=0 \
-	ECO_PORT_NETS=1 ECO_PORT_NET_BUFFER=BUFx12f_ASAP7_75t_SL ECO_PORT_NET_SPAN_UM=30 ECO_KEEP_SCAN_ENABLE=1 \
+	ECO_KEEP_SCAN_ENABLE=1 \
 	ECO_CLOCK=1 ECO_CLOCK_SPREAD_PS=75 ECO_CLOCK_LARGE_PS=10 ECO_CLOCK_DELAY_CELLS="BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R" \
+	ECO_SKEW=1 ECO_SKEW_KINDS="gate leaf" ECO_SKEW_STAGES=2 ECO_SKEW_CELL=BUFx2_ASAP7_75t_R ECO_SKEW_SETUP_ROOM_PS=50 \
 	ECO_HOLD=1
-$(GATHER)/6_7_wire.odb: $(GATHER)/6_6_vt.odb $(GATHER)/$(GATHER_VT_IN).spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/eco_port_nets.tcl flow/scripts/eco_clock.tcl flow/scripts/names.tcl
+$(GATHER)/6_7_wire.odb: $(GATHER)/6_6_vt.odb $(GATHER)/$(GATHER_VT_IN).spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/eco_port_nets.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_skew.tcl flow/scripts/eco_clock_vt.tcl flow/scripts/eco_crossing_hold.tcl flow/scripts/names.tcl
 	@echo "wire eco: dice_gather"
 	$(GATHER_BACK_ENV) $(GATHER_WIRE_ENV) SETUP_MARGIN_PS=5 ECO_REACH_UM=$(GATHER_ECO_REACH_UM) GRT_ALLOW_CONGESTION=15 \
 	  SPEF_IN=$(GATHER_VT_IN) STAGE_IN=6_6_vt STAGE_OUT=6_7_wire $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(GATHER)/logs/6_7_wire.log

@@ -51,6 +51,18 @@ if {[info exists ::env(STAGE_IN)]} {
     read_verilog $out/1_synth.v
     link_design $::env(TOP)
 }
+
+# Read the extracted wires ahead of the constraints where a stage asks for
+# them (::open_spef), as sign-off does (flow/scripts/open.tcl)
+if {[info exists ::open_spef]} {
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $::open_spef
+        } else {
+            read_spef $::open_spef
+        }
+    }
+}
 source $::env(SDC_FUNC)
 
 # Set wire resistance and capacitance

@@ -1,23 +1,21 @@
 # Timing repair on the routed database, with an electrical round first when
 # ECO_ELECTRICAL is set
 
+# Read the extracted wires of the routed design, ahead of the constraints
+# (flow/scripts/open.tcl). ASAP7 has one set of extraction rules, so both
+# corners read one SPEF. A threshold-voltage stage keeps its input's wires
+# and SPEF (SPEF_IN).
+set spef_stage $::env(STAGE_IN)
+if {[info exists ::env(SPEF_IN)]} {
+    set spef_stage $::env(SPEF_IN)
+}
+set ::open_spef $::env(OUT)/$spef_stage.spef
 set ::clock_tree_built 1
 source $::env(OPEN_TCL)
 source flow/scripts/names.tcl
 set block [ord::get_db_block]
 set reports $out/reports
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-
-# Read the extracted wires of the routed design
-# ASAP7 has one set of extraction rules, so both corners read one SPEF.
-# A threshold-voltage stage keeps its input's wires and SPEF (SPEF_IN).
-set spef_stage $::env(STAGE_IN)
-if {[info exists ::env(SPEF_IN)]} {
-    set spef_stage $::env(SPEF_IN)
-}
-foreach name $corners {
-    read_spef -corner $name $out/$spef_stage.spef
-}
 puts [format "eco: WNS %.1f ps, hold WNS %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Note each cell's master and place, so that changed cells are found later
@@ -39,10 +37,39 @@ if {[info exists ::env(ECO_PORT_NETS)] && $::env(ECO_PORT_NETS)} {
 if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
     source flow/scripts/eco_clock.tcl
 }
+# Clock branches first, since they move the launch of the late paths that
+# the lift step reads
+if {[info exists ::env(ECO_CLOCK_VT)] && $::env(ECO_CLOCK_VT)} {
+    source flow/scripts/eco_clock_vt.tcl
+}
+if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
+    source flow/scripts/eco_skew.tcl
+}
+if {[info exists ::env(ECO_CROSSING_HOLD_PS)]} {
+    source flow/scripts/eco_crossing_hold.tcl
+}
 set repair [expr {![info exists ::env(ECO_TIMING)] || $::env(ECO_TIMING)}]
-if {$repair} {
+set sizing [expr {$repair || ([info exists ::env(ECO_SETUP_SIZING)] && $::env(ECO_SETUP_SIZING))}]
+if {$sizing} {
+    # Registers keep their size where ECO_KEEP_REGISTERS is set: a resized
+    # flip-flop's clock leaf net is routed again, and one such reroute came
+    # back with a 57 ps detour and failed hold by 42 ps (wire-1)
+    set kept_registers {}
+    if {[info exists ::env(ECO_KEEP_REGISTERS)] && $::env(ECO_KEEP_REGISTERS)} {
+        foreach inst [$block getInsts] {
+            if {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+                lappend kept_registers [get_cells [$inst getName]]
+            }
+        }
+        set_dont_touch $kept_registers
+        puts "eco: [llength $kept_registers] registers and clock gates kept at their size"
+    }
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap -skip_gate_cloning \
         -skip_buffering -skip_buffer_removal
+    if {$kept_registers ne {}} {
+        unset_dont_touch $kept_registers
+    }
+    puts [format "eco: WNS %.1f ps after setup sizing" [sta::worst_slack -max]]
 }
 set held {}
 foreach inst [$block getInsts] {
@@ -114,13 +141,25 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend buckets "[expr {[$box xMin] / (5 * $dbu)}] [expr {[$box yMin] / (5 * $dbu)}]" $inst
 }
+# A threshold-voltage swap in place keeps its pins, so its wires stay
 set changed {}
+set swapped_in_place 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_master old_location
+        if {$old_location eq [$inst getLocation]} {
+            if {$old_master eq $master} continue
+            if {[regsub {_75t_[A-Z]+$} $old_master ""] eq [regsub {_75t_[A-Z]+$} $master ""]} {
+                incr swapped_in_place
+                continue
+            }
+        }
+    }
     lappend changed $inst
 }
+puts "eco: $swapped_in_place cells swapped to another threshold voltage in place keep their wires"
 # Keep the scan enable tree's wires unless its own cells changed, since a
 # reroute of that tree slowed shift by 40 ps once (trial eco2-2)
 set scan_enable_nets [dict create]
@@ -184,6 +223,12 @@ dict for {name net} $touched {
 }
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets rerouted"
 puts [format "eco: WNS %.1f ps, hold WNS %.1f ps after repair, before routing" [sta::worst_slack -max] [sta::worst_slack -min]]
+puts "eco: slew violators [sta::max_slew_violation_count] before routing, with estimated wires on changed nets"
+# A trial of the edits alone stops here and writes nothing
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+    puts "eco: stopped before routing (ECO_STOP_BEFORE_ROUTE)"
+    exit
+}
 # Overflow left by the incremental route goes to the detailed router when
 # GRT_ALLOW_CONGESTION is set
 if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {

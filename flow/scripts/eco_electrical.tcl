@@ -20,7 +20,10 @@ if {[info exists ::env(ECO_PORT_BUFFER)]} {
 # Upsize the drivers of nets with slew violations, a step at a time among
 # the cells of the same function and threshold voltage. Sizing keeps every
 # net and its extracted wires, so the slews read after each step are those
-# of the routed design. Scan flops are sized within their own family.
+# of the routed design. Flip-flops are not sized: a resized flip-flop's
+# clock leaf net is routed again (a 57 ps detour and a 42 ps hold miss in
+# wire-1, where sizing a scan flop from x1 to x4 did not clear its slew
+# either), so its net gets a buffer below.
 proc eco_violating_pins {corner} {
     set file [file join $::out reports eco_slew_$corner.txt]
     report_check_types -max_slew -violators -corner $corner > $file
@@ -85,6 +88,9 @@ for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
     if {[dict size $drivers] == 0} break
     set stepped 0
     dict for {name cell} $drivers {
+        # Tie cells have no larger size, and OpenSTA's equivalence search
+        # crashes on them (segmentation fault on TIEHIx1 at the engine)
+        if {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG|TIE)} [get_name [get_lib_cells -of_objects $cell]]]} continue
         set larger [eco_larger_cell $cell]
         if {$larger eq ""} {
             puts "eco: $name ([get_name [get_lib_cells -of_objects $cell]]) has no larger cell"
@@ -131,6 +137,24 @@ dict for {name cell} $drivers {
         }
         set x [expr {$x / [llength $reference]}]
         set y [expr {$y / [llength $reference]}]
+        # A long net with few loads gets its buffer most of the way to them,
+        # where the wire after it is short (a crossing into a partition's
+        # table input: 133 um from its driver at the engine)
+        if {[llength $loads] <= 8 && [info exists ::env(ECO_SLEW_SPAN_UM)]} {
+            set load_x 0.0
+            set load_y 0.0
+            foreach pin $loads {
+                set box [[sta::sta_to_db_pin $pin] getBBox]
+                set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
+            set load_x [expr {$load_x / [llength $loads]}]
+            set load_y [expr {$load_y / [llength $loads]}]
+            if {abs($load_x - $x) + abs($load_y - $y) > $::env(ECO_SLEW_SPAN_UM)} {
+                set x [expr {$x + $::env(ECO_SLEW_SPLIT_AT) * ($load_x - $x)}]
+                set y [expr {$y + $::env(ECO_SLEW_SPLIT_AT) * ($load_y - $y)}]
+            }
+        }
         incr split
         set load_names {}
         foreach pin $loads { lappend load_names [get_full_name $pin] }

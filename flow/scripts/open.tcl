@@ -46,6 +46,21 @@ if {[info exists ::env(STAGE_IN)]} {
     link_design $design
 }
 
+# Read the extracted wires ahead of the constraints where a stage asks for
+# them (::open_spef), as sign-off does: the port budgets count from the
+# register nearest the mean clock arrival, which the constraints pick when
+# they are read, and a pick without wires read resp_ready 11 to 40 ps worse
+# than sign-off (wire-2)
+if {[info exists ::open_spef]} {
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $::open_spef
+        } else {
+            read_spef $::open_spef
+        }
+    }
+}
+
 # Read the functional constraints and the wire model
 source $::env(SDC_FUNC)
 source $platform/setRC.tcl
