@@ -37,16 +37,18 @@ if {[info exists ::env(ECO_PORT_NETS)] && $::env(ECO_PORT_NETS)} {
 if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
     source flow/scripts/eco_clock.tcl
 }
-# Clock branches first, since they move the launch of the late paths that
+# Hold margin out of hardened blocks, read before any clock change (an
+# OpenSTA assertion stopped the engine's stage when this ran after them)
+if {[info exists ::env(ECO_CROSSING_HOLD_PS)]} {
+    source flow/scripts/eco_crossing_hold.tcl
+}
+# Clock branches next, since they move the launch of the late paths that
 # the lift step reads
 if {[info exists ::env(ECO_CLOCK_VT)] && $::env(ECO_CLOCK_VT)} {
     source flow/scripts/eco_clock_vt.tcl
 }
 if {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW)} {
     source flow/scripts/eco_skew.tcl
-}
-if {[info exists ::env(ECO_CROSSING_HOLD_PS)]} {
-    source flow/scripts/eco_crossing_hold.tcl
 }
 set repair [expr {![info exists ::env(ECO_TIMING)] || $::env(ECO_TIMING)}]
 set sizing [expr {$repair || ([info exists ::env(ECO_SETUP_SIZING)] && $::env(ECO_SETUP_SIZING))}]

@@ -12,27 +12,40 @@ set blocks [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
-        dict set blocks [$inst getName] 1
+        dict set blocks [get_full_name [get_cells [$inst getName]]] 1
     }
 }
 set delayed 0
 set skipped 0
+# Bring both searches up to date before the paths are read
+sta::worst_slack -max
+sta::worst_slack -min
 set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                -slack_max $::env(ECO_CROSSING_HOLD_PS)]
 puts "eco: [llength $paths] hold paths under $::env(ECO_CROSSING_HOLD_PS) ps, [dict size $blocks] hardened blocks"
+# Collect the endpoints first, from the paths alone: a pin's slack query
+# runs the search again and leaves the paths stale (an OpenSTA assertion)
+set candidates {}
 foreach path $paths {
-    set start [get_property $path startpoint]
-    set start_cell [get_cells -quiet -of_objects $start]
-    if {$start_cell eq "" || ![dict exists $blocks [[sta::sta_to_db_inst $start_cell] getName]]} continue
-    set endpoint [get_property $path endpoint]
-    set setup [get_property $endpoint slack_max]
+    # A start pin's instance by name: a port has none
+    set start [get_full_name [get_property $path startpoint]]
+    set slash [string last / $start]
+    if {$slash < 0 || ![dict exists $blocks [string range $start 0 [expr {$slash - 1}]]]} continue
+    lappend candidates [get_full_name [get_property $path endpoint]]
+}
+set endpoints {}
+foreach name [lsort -unique $candidates] {
+    set setup [get_property [get_pins $name] slack_max]
     if {![string is double -strict $setup] || $setup < $::env(ECO_CROSSING_SETUP_ROOM_PS)} {
         incr skipped
         continue
     }
-    set box [[sta::sta_to_db_pin $endpoint] getBBox]
+    lappend endpoints $name
+}
+foreach name $endpoints {
+    set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
     incr delayed
-    insert_buffer -buffer_cell $::env(ECO_CROSSING_HOLD_CELL) -load_pins [list [get_full_name $endpoint]] \
+    insert_buffer -buffer_cell $::env(ECO_CROSSING_HOLD_CELL) -load_pins [list $name] \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name eco_crossing_hold_$delayed -net_name eco_crossing_net_$delayed
 }
