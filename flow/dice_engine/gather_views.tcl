@@ -48,6 +48,15 @@ foreach vt $::env(REPAIR_VT) {
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
+# Read the extracted wires of the routed partition ahead of the
+# constraints, as sign-off does: the port budgets count from the register
+# nearest the mean clock arrival, which the constraints pick when they are
+# read (wire-2). A trial view estimates them from the placement after.
+source $platform/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+}
+
 # Read the constraints without a driving cell on the clock port, because
 # write_timing_model adds that cell's delay to every arc of the view. The
 # data inputs lose theirs too where a characterization slew is given.
@@ -91,12 +100,8 @@ if {[info exists ::env(VIEW_FREE_PORTS)]} {
     puts "views: case analysis taken off [llength [get_ports $::env(VIEW_FREE_PORTS)]] ports"
 }
 
-# Read the extracted wires of the routed partition, or estimate them from
-# the placement for a trial view
-source $platform/setRC.tcl
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-} else {
+
+if {![info exists ::env(SPEF)]} {
     estimate_parasitics -placement
 }
 

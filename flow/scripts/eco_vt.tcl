@@ -21,12 +21,14 @@
 #     that now miss setup go back.
 # Each step writes its database and its list of swaps.
 
+# The extracted wires are read ahead of the constraints, as sign-off reads
+# them (flow/scripts/open.tcl)
+set ::open_spef $::env(OUT)/$::env(SPEF_IN).spef
 set ::clock_tree_built 1
 source $::env(OPEN_TCL)
 set block [ord::get_db_block]
 set reports $out/reports
 set step $::env(ECO_VT_STEP)
-read_spef $out/$::env(SPEF_IN).spef
 
 # Cells that the stage leaves alone: registers, latches, clock gates and the
 # clock tree's own buffers
