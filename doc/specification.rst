@@ -808,10 +808,41 @@ hold, and the launching register, the gates and, where it helps, the
 capturing register of paths still under it go one flavour slower; at SS
 again, slower cells on paths that then miss setup go back. An ECO stage that
 sizes for setup, buffers for hold, holds every unchanged cell in place and
-routes the touched nets again runs before it in the partition; the router
-then works on every net of the block, about an hour for the partition and
-about two for the engine, so the engine takes its threshold-voltage ECO
-straight from detailed routing.
+routes the touched nets again runs before it in the partition.
+
+Every ECO session reads the extracted wires ahead of the constraints, as
+sign-off does: the port budgets count from the register nearest the mean
+clock arrival, which the constraints pick when they are read, and a pick
+made without wires read the partition's ``resp_ready`` paths 11 to 40 ps
+worse than sign-off (run ``wire-2``).
+
+One more ECO stage at each level, after the partition's threshold-voltage
+ECO and ahead of the engine's, closes the remaining misses, each at its
+cause, and routes only the nets of new and resized cells:
+
+* Slew: gates are sized on the extracted wires; a flip-flop is never sized,
+  since its clock leaf net would be routed again (a 57 ps detour and a 42 ps
+  hold miss in ``wire-1``), and its net, or any net that sizing does not
+  clear, gets a buffer, three quarters of the way to the loads on a long
+  net with few loads.
+* Late enables and late capturing registers: a clock gate whose enable
+  misses the margin gets a delay cell at its clock pin, whose net is a
+  two-pin net from the gate's own delay buffer; a flip-flop that misses it
+  is lifted with its leaf by a delay cell ahead of the leaf driver's input,
+  so that the leaf keeps its wires. A lift is taken only where the paths
+  that the lifted registers launch keep their setup margin; hold repair
+  follows.
+* The partition's sink spread: a delay cell ahead of each leaf driver whose
+  sinks come more than 75 ps before the latest.
+* The engine's spread: clock cells whose every sink comes more than 50 ps
+  after the median take the fast threshold voltage, and drivers whose every
+  sink comes more than 35 ps before it the slow one, in place, with no
+  wire changed.
+* Hold out of the partitions, which the fast view reads about 13 ps better
+  than flat timing: a delay cell ahead of each engine endpoint whose hold
+  path from a partition reads under 16 ps in the view.
+
+The stage holds the scan enable tree's wires unless its own cells change.
 
 The tree builder puts a non-default rule (double spacing) on every net of
 its trees, the balancing step's delay chains included. Global routing keeps

@@ -188,6 +188,7 @@ if {[info exists ::env(ECO_KEEP_SCAN_ENABLE)] && $::env(ECO_KEEP_SCAN_ENABLE)} {
     puts "eco: [dict size $scan_enable_nets] scan enable nets kept unless their own cells change"
 }
 set touched [dict create]
+set kept_near [dict create]
 foreach inst $changed {
     set box [$inst getBBox]
     set column [expr {[$box xMin] / (5 * $dbu)}]
@@ -213,7 +214,10 @@ foreach inst $changed {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
             if {$cell ne $inst && [$net getSigType] eq "CLOCK"} continue
-            if {$cell ne $inst && [dict exists $scan_enable_nets [$net getName]]} continue
+            if {$cell ne $inst && [dict exists $scan_enable_nets [$net getName]]} {
+                dict set kept_near [$net getName] $net
+                continue
+            }
             dict set touched [$net getName] $net
         }
     }
@@ -239,9 +243,28 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
     global_route -end_incremental
 }
 
-# Route the dropped nets. Should a pin still lack an access point, drop
-# every signal wire and route the whole block again from fresh guides.
-if {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_violations.rpt -verbose 1} message]} {
+# Route the dropped nets. Should a pin still lack an access point, first
+# route again the scan enable nets kept beside the changed cells (a new cell
+# beside a scan flip-flop left its SE pin without access at the engine:
+# DRT-1231 on u_egress.page_data[908]_reg/SE); then drop every signal wire
+# and route the whole block again from fresh guides.
+set routed [expr {![catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_violations.rpt -verbose 1} message]}]
+if {!$routed && [string match *DRT-1231* $message] && [dict size $kept_near] > 0} {
+    puts "eco: detailed routing stopped ($message), routing the [dict size $kept_near] scan enable nets kept beside changed cells again"
+    global_route -start_incremental
+    dict for {name net} $kept_near {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
+        global_route -end_incremental -congestion_iterations $::env(GRT_ALLOW_CONGESTION) -allow_congestion
+    } else {
+        global_route -end_incremental
+    }
+    set routed [expr {![catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_violations.rpt -verbose 1} message]}]
+}
+if {!$routed} {
     # A full reroute of the engine takes hours: there the stage stops instead
     if {[info exists ::env(ECO_NO_FULL_REROUTE)] && $::env(ECO_NO_FULL_REROUTE)} {
         error "eco: detailed routing stopped ($message)"
