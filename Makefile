@@ -156,10 +156,11 @@ $(GATHER)/6_6_vt.odb: $(GATHER)/6_6_vt_hold.odb flow/scripts/eco_vt.tcl
 # Third ECO stage, on the threshold-voltage ECO: slew repaired by sizing
 # gates (a flip-flop, or a net that sizing does not clear, gets a buffer), a
 # delay cell ahead of each clock leaf driver whose sinks come more than 75 ps
-# before the latest sink, two delay cells at the clock pin of each clock
-# gate whose enable misses the setup margin and ahead of the leaf driver of
-# each flip-flop that does (resp_ready into _53094_ and pending[4:0]), and
-# hold repair; the scan enable tree keeps its wires. Flip-flops keep their
+# before the latest sink, the slow threshold voltage in place for the
+# leaf driver of each flip-flop whose input misses the setup margin and for
+# each such clock gate and its delay buffer (resp_ready into _53094_ and
+# pending[4:0]; two delay cells there lifted a leaf by 93 ps once routed and
+# broke hold, wire-3), and hold repair; the scan enable tree keeps its wires. Flip-flops keep their
 # size, since a resized flip-flop's clock leaf net is routed again: in
 # wire-1 that came back with a 57 ps detour and failed hold by 42 ps. The
 # repeater on resp_ready's long first net (wire-1, wire-2) is left out: read
@@ -167,7 +168,7 @@ $(GATHER)/6_6_vt.odb: $(GATHER)/6_6_vt_hold.odb flow/scripts/eco_vt.tcl
 GATHER_WIRE_ENV = ECO_ELECTRICAL=1 ECO_SLEW_BUFFER=BUFx4_ASAP7_75t_R ECO_SLEW_ROUNDS=8 ECO_TIMING=0 \
 	ECO_KEEP_SCAN_ENABLE=1 \
 	ECO_CLOCK=1 ECO_CLOCK_SPREAD_PS=75 ECO_CLOCK_LARGE_PS=10 ECO_CLOCK_DELAY_CELLS="BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R" \
-	ECO_SKEW=1 ECO_SKEW_KINDS="gate leaf" ECO_SKEW_STAGES=2 ECO_SKEW_CELL=BUFx2_ASAP7_75t_R ECO_SKEW_SETUP_ROOM_PS=50 \
+	ECO_SKEW=1 ECO_SKEW_KINDS="gate leaf" ECO_SKEW_BY_VT=1 ECO_SKEW_SETUP_ROOM_PS=50 \
 	ECO_HOLD=1
 $(GATHER)/6_7_wire.odb: $(GATHER)/6_6_vt.odb $(GATHER)/$(GATHER_VT_IN).spef flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/eco_port_nets.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_skew.tcl flow/scripts/eco_clock_vt.tcl flow/scripts/eco_crossing_hold.tcl flow/scripts/names.tcl
 	@echo "wire eco: dice_gather"

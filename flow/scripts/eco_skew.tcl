@@ -13,7 +13,11 @@
 # lifted only if the paths that its registers launch keep
 # ECO_SKEW_SETUP_ROOM_PS of setup slack; the stage's hold repair follows.
 # ECO_SKEW_STAGES delay cells go in series (default 1); ECO_SKEW_KINDS
-# names what may be lifted (default "gate leaf").
+# names what may be lifted (default "gate leaf"). With ECO_SKEW_BY_VT, the
+# leaf driver, or the gate and its delay buffer, take the slow threshold
+# voltage in place instead: two BUFx2 delay cells ahead of a leaf driver
+# lifted its leaf by about 93 ps at SS once routed, not the 26 ps planned,
+# and broke hold by 36 ps (wire-3).
 
 proc eco_skew_worst {pins property} {
     set worst ""
@@ -32,6 +36,7 @@ set kinds {gate leaf}
 if {[info exists ::env(ECO_SKEW_KINDS)]} {
     set kinds $::env(ECO_SKEW_KINDS)
 }
+set by_vt [expr {[info exists ::env(ECO_SKEW_BY_VT)] && $::env(ECO_SKEW_BY_VT)}]
 set stages 1
 if {[info exists ::env(ECO_SKEW_STAGES)]} {
     set stages $::env(ECO_SKEW_STAGES)
@@ -127,6 +132,31 @@ dict for {key entry} $lifts {
     if {$setup_out eq "" || $setup_out < $::env(ECO_SKEW_SETUP_ROOM_PS)} {
         puts [format "eco: %s %s (for %s at %.1f ps) not lifted, its registers launch paths at %s ps" \
             $kind $key $endpoint $slack $setup_out]
+        continue
+    }
+    # By threshold voltage: the leaf driver, or the gate and its own delay
+    # buffer, take the slow flavour in place, and no wire changes
+    if {$by_vt} {
+        set cells [list $driver_inst]
+        if {$kind eq "gate"} {
+            foreach iterm [[[$driver_inst findITerm CLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend cells [$iterm getInst]
+                }
+            }
+        }
+        set swapped {}
+        foreach cell $cells {
+            set name [[$cell getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base vt]} continue
+            set slower [expr {$vt eq "SL" ? "L" : "R"}]
+            if {[get_lib_cells -quiet */$base$slower] eq ""} continue
+            replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$base$slower] 0]
+            lappend swapped "[$cell getName] $name to $base$slower"
+        }
+        incr lifted [llength $swapped]
+        puts [format "eco: %s %s (for %s at %.1f ps) lifted in place: %s (%d registers, setup from them %.1f ps, hold into them %.1f ps before)" \
+            $kind $key $endpoint $slack [join $swapped ", "] [llength $registers] $setup_out $hold_in]
         continue
     }
     set box [$driver_inst getBBox]
