@@ -157,42 +157,27 @@ $(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/
 	@echo "extract: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=6_3_route $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ENGINE)/logs/6_3_extract.log
 
-# ECO stage on the detailed route (flow/scripts/eco.tcl), aimed at the
-# misses of signoff-16 and own-6, each at its cause:
-# - slew: gates sized, and a buffer on each net that sizing does not clear
-#   (the TAP's set pins hang on one TIEHI with 114 loads; a scan flip-flop's
-#   33 um net; partition 0's table inputs at the end of 133 um crossings,
-#   whose buffer goes three quarters of the way to the pin);
-# - the ingress clock gate _72609_'s enable: a delay cell at the gate's
-#   clock pin (flow/scripts/eco_skew.tcl);
-# - skew through the hierarchy: the late gated branches take the fast
-#   threshold voltage and the first SRAMs' drivers the slow one, in place
-#   (flow/scripts/eco_clock_vt.tcl);
-# - hold out of the partitions, which the fast view reads 13 ps better
-#   than flat timing: a delay cell ahead of each such endpoint under 16 ps
-#   (flow/scripts/eco_crossing_hold.tcl);
-# then hold repair with a 4 ps margin. Only new and resized cells' nets are
-# routed again; the stage stops rather than route the whole engine again.
-ENGINE_ECO_ENV = ECO_TIMING=0 ECO_ELECTRICAL=1 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L ECO_SLEW_ROUNDS=4 \
-	ECO_SLEW_SPAN_UM=40 ECO_SLEW_SPLIT_AT=0.75 \
-	ECO_SKEW=1 ECO_SKEW_KINDS=gate ECO_SKEW_CELL=BUFx2_ASAP7_75t_R ECO_SKEW_SETUP_ROOM_PS=25 \
-	ECO_CLOCK_VT=1 ECO_CLOCK_VT_CLOCK=core_clk ECO_CLOCK_VT_LATE_PS=50 ECO_CLOCK_VT_EARLY_PS=35 \
-	ECO_CROSSING_HOLD_PS=16 ECO_CROSSING_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_CROSSING_SETUP_ROOM_PS=40 \
-	ECO_HOLD=1 HOLD_MARGIN_PS=4 ECO_KEEP_SCAN_ENABLE=1 ECO_NO_FULL_REROUTE=1 ECO_REACH_UM=0.5 SETUP_MARGIN_PS=3
-ENGINE_ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_electrical.tcl flow/scripts/eco_skew.tcl \
-	flow/scripts/eco_clock_vt.tcl flow/scripts/eco_crossing_hold.tcl flow/scripts/names.tcl
-$(ENGINE)/6_4_eco.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef $(ENGINE_ECO_SCRIPTS) $(ENGINE_OPEN)
-	@echo "eco: dice_engine"
-	$(ENGINE_BACK_ENV) $(ENGINE_ECO_ENV) DRT_END_ITERATION=20 GRT_ALLOW_CONGESTION=15 \
-	  STAGE_IN=6_3_route STAGE_OUT=6_4_eco $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_4_eco.log
-
-$(ENGINE)/6_4_eco.spef: $(ENGINE)/6_4_eco.odb flow/scripts/extract.tcl flow/scripts/names.tcl $(ENGINE_OPEN)
-	@echo "extract: dice_engine"
-	$(ENGINE_BACK_ENV) STAGE_IN=6_4_eco $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ENGINE)/logs/6_4_extract.log
+# Clock branches balanced by threshold voltage in place, on the detailed
+# route (flow/scripts/eco_clock_vt.tcl): the latest sinks sit behind clock
+# gates whose branches carry the gate's delay buffer and two leaf delay
+# buffers (u_remap.accumulator[48:59] at 766 ps at SS, 87 ps after the
+# median), and the first are two hash code SRAMs (633 and 640 ps). Clock
+# cells whose every sink comes more than 50 ps after the median take the
+# fast flavour, and drivers whose every sink comes more than 35 ps before it
+# the slow one. No wire changes, so the stage keeps the route's SPEF. An ECO
+# stage that also buffered the slew misses and added hold delay cells was
+# routed again and left 558 violations that 20 router iterations did not
+# reduce (eeco-1); it is not part of the flow.
+$(ENGINE)/6_4_clock.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco_inplace.tcl flow/scripts/eco_clock_vt.tcl $(ENGINE_OPEN)
+	@echo "clock threshold voltages: dice_engine"
+	$(ENGINE_BACK_ENV) CORNERS=SS ECO_CLOCK_VT_CLOCK=core_clk ECO_CLOCK_VT_LATE_PS=50 ECO_CLOCK_VT_EARLY_PS=35 \
+	  SPEF_IN=6_3_route STAGE_IN=6_3_route STAGE_OUT=6_4_clock $(OPENROAD) flow/scripts/eco_inplace.tcl 2>&1 | tee $(ENGINE)/logs/6_4_clock.log
+$(ENGINE)/6_4_clock.spef: $(ENGINE)/6_4_clock.odb $(ENGINE)/6_3_route.spef
+	cp $(ENGINE)/6_3_route.spef $@
 
 # Threshold-voltage ECO on a routed stage, as in the partition
 # (flow/scripts/eco_vt.tcl): no net is routed again
-ENGINE_VT_IN ?= 6_4_eco
+ENGINE_VT_IN ?= 6_4_clock
 ENGINE_VT_SETUP_MARGIN_PS = 3
 $(ENGINE)/6_5_vt_setup.odb: $(ENGINE)/$(ENGINE_VT_IN).odb $(ENGINE)/$(ENGINE_VT_IN).spef flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
 	@echo "vt eco, setup: dice_engine from $(ENGINE_VT_IN)"
