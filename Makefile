@@ -179,11 +179,37 @@ $(GATHER)/6_7_wire.spef: $(GATHER)/6_7_wire.odb flow/scripts/extract.tcl flow/sc
 	@echo "extract: dice_gather"
 	$(GATHER_BACK_ENV) STAGE_IN=6_7_wire $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(GATHER)/logs/6_7_extract.log
 
-# The final database comes from the threshold-voltage ECO on the first ECO
-# stage (6_4_eco, signoff-8). The second ECO stage (GATHER_VT_IN=6_5_eco)
-# routed clean, but its reroute slowed the scan enable tree by 40 ps in
-# shift (trial eco2-2) and detoured the top edge's input nets before (eco2-1).
-GATHER_FINAL_STAGE ?= 6_6_vt
+# In-place endpoint fix and a second threshold-voltage round on the wire
+# stage: its enables and pending[4:0] still missed setup by up to 25.6 ps
+# and two scan inputs hold by 1.0 ps at FF (wire-4), which cell flavours
+# alone can mend, with no net routed again
+$(GATHER)/6_8_inplace.odb: $(GATHER)/6_7_wire.odb $(GATHER)/6_7_wire.spef flow/scripts/eco_inplace.tcl
+	@echo "in-place endpoint fix: dice_gather"
+	$(GATHER_BACK_ENV) CORNERS=SS ECO_ENDPOINT_FAST=1 SETUP_MARGIN_PS=$(GATHER_VT_SETUP_MARGIN_PS) SPEF_IN=6_7_wire \
+	  STAGE_IN=6_7_wire STAGE_OUT=6_8_inplace $(OPENROAD) flow/scripts/eco_inplace.tcl 2>&1 | tee $(GATHER)/logs/6_8_inplace.log
+$(GATHER)/6_9_vt_setup.odb: $(GATHER)/6_8_inplace.odb flow/scripts/eco_vt.tcl
+	@echo "vt eco 2, setup: dice_gather"
+	$(GATHER_BACK_ENV) CORNERS=SS ECO_VT_STEP=setup ECO_VT_ROUNDS=4 SETUP_MARGIN_PS=$(GATHER_VT_SETUP_MARGIN_PS) SPEF_IN=6_7_wire \
+	  STAGE_IN=6_8_inplace STAGE_OUT=6_9_vt_setup $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(GATHER)/logs/6_9_vt_setup.log
+$(GATHER)/6_9_vt_hold.odb: $(GATHER)/6_9_vt_setup.odb flow/scripts/eco_vt.tcl
+	@echo "vt eco 2, hold: dice_gather"
+	$(GATHER_BACK_ENV) CORNERS=FF ECO_VT_STEP=hold ECO_VT_HOLD_MARGIN_PS=$(VT_HOLD_MARGIN_PS) SPEF_IN=6_7_wire \
+	  STAGE_IN=6_9_vt_setup STAGE_OUT=6_9_vt_hold $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(GATHER)/logs/6_9_vt_hold.log
+$(GATHER)/6_9_vt.odb: $(GATHER)/6_9_vt_hold.odb flow/scripts/eco_vt.tcl
+	@echo "vt eco 2, setup check: dice_gather"
+	$(GATHER_BACK_ENV) CORNERS=SS ECO_VT_STEP=check SPEF_IN=6_7_wire \
+	  STAGE_IN=6_9_vt_hold STAGE_OUT=6_9_vt $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(GATHER)/logs/6_9_vt.log
+$(GATHER)/6_9_vt.spef: $(GATHER)/6_9_vt.odb $(GATHER)/6_7_wire.spef
+	cp $(GATHER)/6_7_wire.spef $@
+
+# The final database comes from the second threshold-voltage round on the
+# wire stage (wire-4): first ECO stage (6_4_eco), threshold voltages
+# (6_6_vt), wire stage (6_7_wire), in-place endpoint fix (6_8_inplace) and
+# threshold voltages again (6_9_vt). The second ECO stage (6_5_eco) routed
+# clean, but its reroute slowed the scan enable tree by 40 ps in shift
+# (trial eco2-2) and detoured the top edge's input nets before (eco2-1); it
+# is not on the path.
+GATHER_FINAL_STAGE ?= 6_9_vt
 $(GATHER)/6_final.odb: $(GATHER)/$(GATHER_FINAL_STAGE).odb flow/scripts/finish.tcl flow/scripts/names.tcl
 	@echo "final: dice_gather from $(GATHER_FINAL_STAGE)"
 	$(GATHER_BACK_ENV) STAGE_IN=$(GATHER_FINAL_STAGE) $(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(GATHER)/logs/6_final.log
