@@ -95,3 +95,4 @@ signoff-16,77eb188,dice_engine,whole sign-off of the b2 engine with the partitio
 wire-2,5ed91f2+,dice_gather,"wire and clock ECO, second trial (stage 6_7_wire on the signoff-14 database, scratch build folder; flip-flops not sized, clock gates lifted, setup sizing)",-36.0,-152.5,1.0,,0,,,"not taken: read as sign-off reads it (SPEF before the constraints): setup -36.0 ps on pending[4] (-12.3 ps on signoff-14), the resp_ready repeater 18 ps slower; slew violators 0; hold +1.0 ps at FF; own sink spread 70.8 ps SS, 54.4 ps FF (pass)"
 wire-3,371213f,dice_gather,"wire and clock ECO, third trial (stage 6_7_wire on the signoff-14 database; SPEF read ahead of the constraints; two delay cells per late leaf or gate)",4.0,0.0,-36.0,,0,,,"not taken: setup +4.0 ps at SS read as sign-off reads it, but hold -36.0 ps at SS and -19.1 ps at FF and an own sink spread of 118.6 ps at SS: two BUFx2 delay cells lifted a leaf by 93 ps once routed, not the 26 ps planned; slew 2 pins at SS"
 eeco-1,c8983a4+,dice_engine,"ECO stage with a reroute on the b2 detailed route (slew buffers, hold delay cells out of the partitions, clock threshold voltages, hold repair; scratch build folder)",-23.6,,4.0,,558,,,"not taken: 104 cells changed, 1385 nets rerouted; the first route stopped on DRT-1231 (a kept scan enable net), the second left 558 violations that iterations 4 to 20 did not reduce; the clock threshold-voltage step became the in-place stage 6_4_clock"
+wire-4,fc3c94a,dice_gather,"wire and clock ECO, fourth trial (late leaves and gates lifted by threshold voltage in place), in-place endpoint fix 6_8_inplace and second threshold-voltage round 6_9_vt; the final path",3.2,0.0,2.0,,0,,,"read as sign-off reads it: setup +3.2 ps at SS (pending[4]), hold +17.9 ps SS and +2.0 ps FF, slew 0 at SS and FF, own sink spread 70.4 ps SS and 56.0 ps FF on the wire stage; the wire stage alone read -25.6 ps on _53094_/ENA (the gate slow flavour has a longer setup time), which the endpoint fix took back"
