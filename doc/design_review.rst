@@ -271,13 +271,14 @@ partition cycle model are described in the Models document and pass in
        the inside budget of 364 ps in ``func`` and ``bist``.
      - Port logic of the partition in ``synth-4``, on the synthesized
        netlist and on the final database of ``signoff-11``
-     - open on timing. The constraints and the Specification (Port
-       budgets) name the two inputs. ``signoff-11`` met them (+26.4 ps and
-       +13.2 ps at SS); the rebuilt partition of ``signoff-14`` misses
-       ``resp_ready`` by 12.3 ps, because its port lies 52 um from the
-       logic and the route detours past the congested north edge, and the
-       repeater of the ``wire-1`` trial gained 10.6 ps in the flow's own
-       reading
+     - passed. The constraints and the Specification (Port budgets) name
+       the two inputs. ``signoff-11`` met them (+26.4 ps and +13.2 ps at
+       SS); the rebuilt partition of ``signoff-14`` missed ``resp_ready`` by
+       12.3 ps, because its port lies 52 um from the logic and the route
+       detours past the congested north edge. A repeater on that net made
+       the path 18 ps slower once routed (``wire-2``); the late capturing
+       leaves and clock gates lifted by threshold voltage and the endpoint
+       cells one flavour faster met it at +3.25 ps in ``signoff-17``
    * - F2
      - The cycle model that set the floor of ``REORDER_DEPTH`` kept the
        plan's nine stages and five-cycle slot life, while the RTL has seven

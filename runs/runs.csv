@@ -96,3 +96,7 @@ wire-2,5ed91f2+,dice_gather,"wire and clock ECO, second trial (stage 6_7_wire on
 wire-3,371213f,dice_gather,"wire and clock ECO, third trial (stage 6_7_wire on the signoff-14 database; SPEF read ahead of the constraints; two delay cells per late leaf or gate)",4.0,0.0,-36.0,,0,,,"not taken: setup +4.0 ps at SS read as sign-off reads it, but hold -36.0 ps at SS and -19.1 ps at FF and an own sink spread of 118.6 ps at SS: two BUFx2 delay cells lifted a leaf by 93 ps once routed, not the 26 ps planned; slew 2 pins at SS"
 eeco-1,c8983a4+,dice_engine,"ECO stage with a reroute on the b2 detailed route (slew buffers, hold delay cells out of the partitions, clock threshold voltages, hold repair; scratch build folder)",-23.6,,4.0,,558,,,"not taken: 104 cells changed, 1385 nets rerouted; the first route stopped on DRT-1231 (a kept scan enable net), the second left 558 violations that iterations 4 to 20 did not reduce; the clock threshold-voltage step became the in-place stage 6_4_clock"
 wire-4,fc3c94a,dice_gather,"wire and clock ECO, fourth trial (late leaves and gates lifted by threshold voltage in place), in-place endpoint fix 6_8_inplace and second threshold-voltage round 6_9_vt; the final path",3.2,0.0,2.0,,0,,,"read as sign-off reads it: setup +3.2 ps at SS (pending[4]), hold +17.9 ps SS and +2.0 ps FF, slew 0 at SS and FF, own sink spread 70.4 ps SS and 56.0 ps FF on the wire stage; the wire stage alone read -25.6 ps on _53094_/ENA (the gate slow flavour has a longer setup time), which the endpoint fix took back"
+signoff-17,fc3c94a,dice_gather,"sign-off of the wire-4 database (stages 6_7_wire, 6_8_inplace, 6_9_vt)",3.25,0.0,2.0,0,0,5406,39293,"SIGNOFF PASS: 29 passed; setup +3.25 ps at SS (resp_ready into pending[4]), shift +7.2 ps, hold +2.0 ps at FF, slew 0 pins (worst 282.5 ps), IR 0.567% VDD and 0.541% VSS (53.7 mW); 14 min at 7 jobs"
+signoff-18,fc3c94a,dice_engine,"sign-off of the b2 engine with the in-place clock stage 6_4_clock and the signoff-17 partition",4.5,0.0,2.5,,1011 M4.W.3 (tool row),13234,81622,"SIGNOFF OPEN: 26 passed; open ir (tool row, 2.043%/2.414%), drc (tool row), electrical (35 slew pins); slack passes (setup +4.5 ps SS, shift +8.3 ps, hold +2.5 ps FF); levels pass; power 282.8 mW; 46 min at 8 jobs"
+own-7,fc3c94a,both,"own checks on the databases of signoff-17 and signoff-18 (flat timing, skew, scan shift, BIST through the TAP)",-4.8,,1.2,,,,,"FAIL: flat setup +1.5 ps func and bist, -4.8 ps shift (scan_en into _72630_/SE), hold +1.2 ps at FF, crossings +27.1 ps; skew through the hierarchy 116.4 ps SS and 99.1 ps FF (partition 0's pin 23 ps late), 68.2 ps inside each partition; scan shift 8 and 38 chains and BIST pass"
+own-8,fc3c94a+,dice_engine,"flat timing with the partitions' clock pins brought together by threshold voltage (scratch engine build)",4.5,,-0.4,,,,,"not taken: flat setup +4.5 ps SS (shift +3.8), skew through the hierarchy 95.4 ps SS and 93.8 ps FF (pass), hold -0.4 ps at FF on 2 crossings; the view reads a 450 ps table crossing into partition 0 at -6.5 ps, so sign-off would fail setup"

@@ -167,7 +167,12 @@ $(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/
 # the slow one. No wire changes, so the stage keeps the route's SPEF. An ECO
 # stage that also buffered the slew misses and added hold delay cells was
 # routed again and left 558 violations that 20 router iterations did not
-# reduce (eeco-1); it is not part of the flow.
+# reduce (eeco-1); it is not part of the flow. The step's option
+# ECO_CLOCK_VT_PARTITION_PS, which brings the partitions' clock pins to the
+# earliest one by their delay chains' fast flavour, is left off: it met the
+# skew through the hierarchy in flat timing (95.4 ps at SS) but put partition
+# 0's pin 21 ps earlier, and the view then read a 450 ps table crossing into
+# it at -6.5 ps (own-8).
 $(ENGINE)/6_4_clock.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco_inplace.tcl flow/scripts/eco_clock_vt.tcl $(ENGINE_OPEN)
 	@echo "clock threshold voltages: dice_engine"
 	$(ENGINE_BACK_ENV) CORNERS=SS ECO_CLOCK_VT_CLOCK=core_clk ECO_CLOCK_VT_LATE_PS=50 ECO_CLOCK_VT_EARLY_PS=35 \

@@ -96,3 +96,59 @@ dict for {name times} [eco_clock_vt_cells $sinks] {
 }
 set arrivals [lsort -real [dict values [eco_clock_vt_sinks $::env(ECO_CLOCK_VT_CLOCK)]]]
 puts [format "eco: %d clock cells swapped, sinks now %.1f to %.1f ps" $swapped [lindex $arrivals 0] [lindex $arrivals end]]
+
+# Partition clock pins: each partition's own delay chain (the cells whose
+# output drives nothing but the chain) takes the fast flavour, one cell at a
+# time from the pin upward, until the pin comes within
+# ECO_CLOCK_VT_PARTITION_PS of the earliest partition pin. The four copies
+# share one clock tree, so their sinks differ by their pins' arrivals only:
+# in flat timing partition 0's median came 30.4 ps after the engine's and
+# partition 3's 6.9 ps, and partition 0's latest sink set the skew through
+# the hierarchy at 116.4 ps (own-7).
+if {[info exists ::env(ECO_CLOCK_VT_PARTITION_PS)]} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set target [expr {[tcl::mathfunc::min {*}$times] + $::env(ECO_CLOCK_VT_PARTITION_PS)}]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set before [get_property $pin arrival_max_rise]
+        # The pin's exclusive chain, nearest first
+        set chain {}
+        set load $pin
+        for {set depth 0} {$depth < 40} {incr depth} {
+            set net [get_nets -of_objects $load]
+            # Dummy loads that the tree builder hung on a net don't count
+            set loads 0
+            foreach load_pin [get_pins -of_objects $net -filter "direction==input"] {
+                if {![string match clkload* [get_full_name [get_cells -of_objects $load_pin]]]} { incr loads }
+            }
+            if {$loads != 1} break
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {$driver eq ""} break
+            set cell [get_cells -of_objects $driver]
+            if {![regexp {^BUF} [get_name [get_lib_cells -of_objects $cell]]]} break
+            lappend chain $cell
+            set load [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+        }
+        set moved 0
+        foreach cell $chain {
+            if {[get_property $pin arrival_max_rise] <= $target} break
+            set master [get_name [get_lib_cells -of_objects $cell]]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} continue
+            set next $base[expr {$vt eq "R" ? "L" : "SL"}]
+            if {[get_lib_cells -quiet */$next] eq ""} continue
+            replace_cell $cell [lindex [get_lib_cells */$next] 0]
+            incr moved
+        }
+        puts [format "eco: partition clock pin %s %.1f to %.1f ps (target %.1f ps), %d of %d chain cells faster" \
+            $name $before [get_property $pin arrival_max_rise] $target $moved [llength $chain]]
+    }
+}
