@@ -816,33 +816,37 @@ clock arrival, which the constraints pick when they are read, and a pick
 made without wires read the partition's ``resp_ready`` paths 11 to 40 ps
 worse than sign-off (run ``wire-2``).
 
-One more ECO stage at each level, after the partition's threshold-voltage
-ECO and ahead of the engine's, closes the remaining misses, each at its
-cause, and routes only the nets of new and resized cells:
+In the partition, one more ECO stage after the threshold-voltage ECO
+closes the remaining misses, each at its cause, and routes only the nets
+of new and resized cells (run ``wire-4``):
 
 * Slew: gates are sized on the extracted wires; a flip-flop is never sized,
   since its clock leaf net would be routed again (a 57 ps detour and a 42 ps
   hold miss in ``wire-1``), and its net, or any net that sizing does not
-  clear, gets a buffer, three quarters of the way to the loads on a long
-  net with few loads.
-* Late enables and late capturing registers: a clock gate whose enable
-  misses the margin gets a delay cell at its clock pin, whose net is a
-  two-pin net from the gate's own delay buffer; a flip-flop that misses it
-  is lifted with its leaf by a delay cell ahead of the leaf driver's input,
-  so that the leaf keeps its wires. A lift is taken only where the paths
-  that the lifted registers launch keep their setup margin; hold repair
-  follows.
-* The partition's sink spread: a delay cell ahead of each leaf driver whose
-  sinks come more than 75 ps before the latest.
-* The engine's spread: clock cells whose every sink comes more than 50 ps
-  after the median take the fast threshold voltage, and drivers whose every
-  sink comes more than 35 ps before it the slow one, in place, with no
-  wire changed.
-* Hold out of the partitions, which the fast view reads about 13 ps better
-  than flat timing: a delay cell ahead of each engine endpoint whose hold
-  path from a partition reads under 16 ps in the view.
+  clear, gets a buffer.
+* The sink spread: a delay cell ahead of each leaf driver whose sinks come
+  more than 75 ps before the latest.
+* Late capturing registers (``resp_ready`` into ``pending[4:0]``): the leaf
+  driver of a flip-flop that misses the setup margin, and a late clock
+  gate's delay buffer, take the slow threshold voltage in place, which
+  lifts the registers without changing a clock wire; delay cells inserted
+  there instead lifted a leaf by 93 ps once routed (``wire-3``). A lift is
+  taken only where the paths that the lifted registers launch keep 50 ps.
+* Hold repair follows; the scan enable tree keeps its wires unless its own
+  cells change.
 
-The stage holds the scan enable tree's wires unless its own cells change.
+An in-place step then gives each endpoint still under the margin a faster
+flavour of its own cell (a clock gate or a capturing flip-flop), whose setup
+time is shorter, and a second threshold-voltage round follows.
+
+In the engine, an in-place stage on the detailed route balances the clock
+branches by threshold voltage: clock cells whose every sink comes more than
+50 ps after the median take the fast flavour, and drivers whose every sink
+comes more than 35 ps before it the slow one. The engine's own spread fell
+from 132.6 to 76.7 ps at SS, and the ingress clock gate's enable, launched
+from a late branch, met setup (``signoff-18``). A rerouting ECO of the
+engine for its slew pins left 558 routing violations (``eeco-1``) and is not
+part of the flow.
 
 The tree builder puts a non-default rule (double spacing) on every net of
 its trees, the balancing step's delay chains included. Global routing keeps
