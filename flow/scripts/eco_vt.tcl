@@ -11,7 +11,9 @@
 # RVT library (STA-1111) and read the partition's setup 2.9 ps worse than
 # sign-off did:
 #   ECO_VT_STEP=setup, CORNERS=SS: cells on the paths under the setup margin
-#     go one flavour faster (R to L, L to SL), round by round;
+#     go one flavour faster (R to L, L to SL), round by round, and with
+#     ECO_VT_SHIFT_MARGIN_PS those of the input ports' paths in shift under
+#     that margin;
 #   ECO_VT_STEP=hold, CORNERS=FF: in the functional and the shift
 #     constraints, swaps of the setup step on paths under the hold margin
 #     ECO_VT_HOLD_MARGIN_PS are undone; then on paths still under it, the
@@ -197,6 +199,30 @@ if {$step eq "setup"} {
         puts [format "eco_vt: round %d, %d paths under %.1f ps, %d cells swapped, WNS %.1f ps" \
             $round $path_count $margin $swapped [sta::worst_slack -max]]
         if {$swapped == 0} break
+    }
+    # Paths from the input ports in shift take a margin of their own: flat
+    # timing counts the ports' external delay from its own reference
+    # register and read the scan enable's path into the clock gate _72630_
+    # 13.1 ps worse than the engine's session (-4.8 ps against +8.3 ps,
+    # own-7)
+    if {[info exists ::env(ECO_VT_SHIFT_MARGIN_PS)] && [info exists ::env(SDC_SHIFT)]} {
+        set shift_margin [expr {$::env(ECO_VT_SHIFT_MARGIN_PS) * 1.0}]
+        unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
+        source $::env(SDC_SHIFT)
+        puts [format "eco_vt: shift setup WNS %.1f ps before the swaps" [sta::worst_slack -max]]
+        for {set round 1} {$round <= $rounds} {incr round} {
+            set paths [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 \
+                -endpoint_path_count 1 -slack_max $shift_margin -sort_by_slack]
+            if {[llength $paths] == 0} break
+            set path_count [llength $paths]
+            set swapped [vt_move $paths vt_faster 0 [dict create] original]
+            puts [format "eco_vt: shift round %d, %d port paths under %.1f ps, %d cells swapped, WNS %.1f ps" \
+                $round $path_count $shift_margin $swapped [sta::worst_slack -max]]
+            if {$swapped == 0} break
+        }
+        unset_case_analysis [get_ports test_mode]
+        source $::env(SDC_FUNC)
+        puts [format "eco_vt: func setup WNS %.1f ps after the shift swaps" [sta::worst_slack -max]]
     }
     vt_write_swaps $swaps_file $original
     puts [format "eco_vt: setup WNS %.1f ps, TNS %.1f ps after %d cells swapped" \
