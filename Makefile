@@ -367,7 +367,7 @@ layout-fault: $(GATHER)/5_place.odb $(GATHER)/3_scan.odb
 skew: $(GATHER)/6_final.odb $(ENGINE)/6_final.odb
 	@status=0; for corner in SS FF; do \
 	  SKEW_ODB=$(GATHER)/6_final.odb SKEW_SPEF=$(GATHER)/6_final.spef SKEW_CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
-	  SKEW_ODB=$(ENGINE)/6_final.odb SKEW_SPEF=$(ENGINE)/6_final.spef SKEW_CORNER=$$corner SKEW_VIEWS=$(ENGINE_VIEWS) openroad -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
+	  SKEW_ODB=$(ENGINE)/6_final.odb SKEW_SPEF=$(ENGINE)/6_final.spef SKEW_CORNER=$$corner SKEW_VIEWS=$(ENGINE_VIEWS) SKEW_HARDENED=dice_gather openroad -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
 	done; exit $$status
 # IR maps of the virus vector from a whole sign-off run (doc/img/ir)
 ir-maps: ir-maps-gather ir-maps-engine
@@ -434,6 +434,17 @@ crossing-table: $(LIB_STAMP) $(FLAT_INPUTS) scripts/crossing_table.tcl
 	$(FLAT_ENV) GATHER_VIEWS=$(ENGINE_VIEWS) REPORT=$(OWN)/crossing CORNER=SS sta -no_init -exit scripts/crossing_table.tcl
 crossing-table-fault: $(FLAT_INPUTS)
 	tests/faults/crossing_table.sh $(FLAT_INPUTS) $(ENGINE_VIEWS) $(OWN)/crossing_table-fault
+
+# The engine's hand-off Liberty view against flat timing at the engine's
+# ports, setup at SS and hold at FF (vcompare-1)
+.PHONY: view-compare view-compare-fault
+VIEW_COMPARE = $(OWN)/view_compare
+VIEW_COMPARE_INPUTS = $(FLAT_INPUTS) $(ENGINE_HANDOFF)/dice_engine_SS.lib $(ENGINE_HANDOFF)/dice_engine_FF.lib
+view-compare: $(LIB_STAMP) $(VIEW_COMPARE_INPUTS) scripts/view_compare.tcl
+	@mkdir -p $(VIEW_COMPARE)
+	$(FLAT_ENV) ENGINE_VIEWS=$(ENGINE_HANDOFF) REPORT=$(VIEW_COMPARE) sta -no_init -exit scripts/view_compare.tcl 2>&1 | tee $(VIEW_COMPARE)/view_compare.log
+view-compare-fault: $(VIEW_COMPARE_INPUTS)
+	tests/faults/view_compare.sh $(FLAT_INPUTS) $(ENGINE_HANDOFF) $(VIEW_COMPARE) $(OWN)/view_compare-fault
 
 # The engine's partition master check, on a kit SRAM's LEF
 .PHONY: partition-master-fault

@@ -83,6 +83,13 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
 }
 set nets [list [$port getNet]]
 set seen {}
+# Hardened blocks' clock pins are not sinks: their registers sit behind the
+# pin, and flat timing judges the skew through the hierarchy
+set hardened {}
+if {[info exists ::env(SKEW_HARDENED)]} {
+    set hardened $::env(SKEW_HARDENED)
+}
+set block_pins 0
 set sinks {}
 set buffers 0
 set gates 0
@@ -101,7 +108,9 @@ while {[llength $nets]} {
         set outputs [lmap term [$inst getITerms] {
             expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? [$term getNet] : [continue]}
         }]
-        if {[$master isBlock] || ([[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]])} {
+        if {[lsearch -exact $hardened [$master getName]] >= 0} {
+            incr block_pins
+        } elseif {[$master isBlock] || ([[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]])} {
             lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
         } elseif {![regexp {^(BUF|CKINV|INV|HB|ICG)} [$master getName]]} {
             fail "core_clk reaches [$inst getName] ([$master getName]), neither a sink nor a tree cell"
@@ -119,6 +128,9 @@ while {[llength $nets]} {
     set widest [expr {max($widest, $loads)}]
 }
 puts "skew: core_clk reaches [llength $sinks] sinks through $buffers buffers and $gates clock gates, $dummies dummy loads, widest net $widest loads"
+if {$block_pins > 0} {
+    puts "skew: $block_pins clock pins of hardened blocks ($hardened) left to flat timing"
+}
 
 # Stop on a database without a tree
 # Before the tree is built one net carries the whole clock, and its

@@ -164,66 +164,34 @@ $(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/
 # median), and the first are two hash code SRAMs (633 and 640 ps). Clock
 # cells whose every sink comes more than 50 ps after the median take the
 # fast flavour, and drivers whose every sink comes more than 35 ps before it
-# the slow one. No wire changes, so the stage keeps the route's SPEF. The
-# partitions' clock pins are brought together later, in 6_4_skew.
+# the slow one. Then each partition's clock pin comes to within 6 ps of the
+# earliest partition pin, its own delay chain taking the fast flavour cell
+# by cell from the pin up: in flat timing partition 0's pin came 23.5 ps
+# after partition 3's, and its latest sink set the skew through the
+# hierarchy at 116.4 ps against 100 ps (own-7). Within 5 ps, partition 1's
+# pin moved two cells and a crossing out of it missed hold at FF by 0.4 ps
+# in flat timing (eskew-1). No wire changes, so the stage keeps the route's
+# SPEF.
 $(ENGINE)/6_4_clock.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco_inplace.tcl flow/scripts/eco_clock_vt.tcl $(ENGINE_OPEN)
 	@echo "clock threshold voltages: dice_engine"
-	$(ENGINE_BACK_ENV) CORNERS=SS ECO_CLOCK_VT_CLOCK=core_clk ECO_CLOCK_VT_LATE_PS=50 ECO_CLOCK_VT_EARLY_PS=35 \
+	$(ENGINE_BACK_ENV) CORNERS=SS ECO_CLOCK_VT_CLOCK=core_clk ECO_CLOCK_VT_LATE_PS=50 ECO_CLOCK_VT_EARLY_PS=35 ECO_CLOCK_VT_PARTITION_PS=6 \
 	  SPEF_IN=6_3_route STAGE_IN=6_3_route STAGE_OUT=6_4_clock $(OPENROAD) flow/scripts/eco_inplace.tcl 2>&1 | tee $(ENGINE)/logs/6_4_clock.log
 $(ENGINE)/6_4_clock.spef: $(ENGINE)/6_4_clock.odb $(ENGINE)/6_3_route.spef
 	cp $(ENGINE)/6_3_route.spef $@
 
-# Electrical ECO on the detailed route (flow/scripts/eco.tcl with
-# eco_ties.tcl and eco_electrical.tcl): the TIEHI that drives the TAP's 114
-# asynchronous set pins is split into tie cells of at most 24 loads each,
-# and each other net over its slew limit gets one buffer, 0.6 of the way
-# from its driver to its loads where they lie more than 40 um away (the
-# table inputs of partition 0 at the end of 133 um crossings), else beside
-# the driver. No cell is sized and no timing repair runs, so only the new
-# cells' nets and their neighbours' within 0.5 um are routed again; the scan
-# enable nets among them too. Each new cell keeps two free sites on each
-# side: a buffer placed against a scan flip-flop left its SE pin without an
-# access point (DRT-1231), and in eeco-1 the second route in the same
-# session then started over from 24,562 violations and stalled at 558.
-ENGINE_ECO_ENV = ECO_TIMING=0 ECO_ELECTRICAL=1 ECO_TIE_MAX_FANOUT=24 ECO_SLEW_ROUNDS=0 \
-	ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L ECO_SLEW_SPAN_UM=40 ECO_SLEW_SPLIT_AT=0.6 \
-	ECO_REACH_UM=0.5 ECO_PAD_SITES=2 ECO_FILL_BEFORE_ROUTE=1 ECO_REUSE_PIN_ACCESS=1 ECO_NO_FULL_REROUTE=1 DRT_END_ITERATION=20
-$(ENGINE)/6_4_slew.odb: $(ENGINE)/6_4_clock.odb $(ENGINE)/6_4_clock.spef flow/scripts/eco.tcl flow/scripts/eco_ties.tcl flow/scripts/eco_electrical.tcl $(ENGINE_OPEN)
-	@echo "electrical eco: dice_engine"
-	$(ENGINE_BACK_ENV) $(ENGINE_ECO_ENV) SPEF_IN=6_4_clock STAGE_IN=6_4_clock STAGE_OUT=6_4_slew \
-	  $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(ENGINE)/logs/6_4_slew.log
-$(ENGINE)/6_4_slew.spef: $(ENGINE)/6_4_slew.odb flow/scripts/extract.tcl flow/scripts/names.tcl $(ENGINE_OPEN)
-	@echo "extract: dice_engine 6_4_slew"
-	$(ENGINE_BACK_ENV) STAGE_IN=6_4_slew $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ENGINE)/logs/6_4_slew_extract.log
-
-# Skew through the hierarchy, in place on the electrical ECO's route: in
-# flat timing partition 0's clock pin came 23.5 ps after partition 3's and
-# its latest sink, 68.2 ps after its pin's earliest, set the spread at
-# 116.4 ps against 100 ps, while the engine's earliest sink (a hash code
-# SRAM) came at 645.7 ps and only two more before 650 ps (own-7). Each
-# partition pin's own delay chain takes the fast flavour, cell by cell from
-# the pin up, until the pin comes within 5 ps of the earliest partition pin,
-# which takes partition 0's latest sink to about 743.6 ps. Bringing every
-# pin to within 3 ps of it made the view read a table crossing into
-# partition 0 at -6.5 ps (own-8); the threshold-voltage ECO after this stage
-# now repairs such crossings. The branch rule of 6_4_clock runs again with
-# the same thresholds.
-$(ENGINE)/6_4_skew.odb: $(ENGINE)/6_4_slew.odb $(ENGINE)/6_4_slew.spef flow/scripts/eco_inplace.tcl flow/scripts/eco_clock_vt.tcl $(ENGINE_OPEN)
-	@echo "partition clock pins: dice_engine"
-	$(ENGINE_BACK_ENV) CORNERS=SS ECO_CLOCK_VT_CLOCK=core_clk ECO_CLOCK_VT_LATE_PS=50 ECO_CLOCK_VT_EARLY_PS=35 ECO_CLOCK_VT_PARTITION_PS=5 \
-	  SPEF_IN=6_4_slew STAGE_IN=6_4_slew STAGE_OUT=6_4_skew $(OPENROAD) flow/scripts/eco_inplace.tcl 2>&1 | tee $(ENGINE)/logs/6_4_skew.log
-$(ENGINE)/6_4_skew.spef: $(ENGINE)/6_4_skew.odb $(ENGINE)/6_4_slew.spef
-	cp $(ENGINE)/6_4_slew.spef $@
-
 # Threshold-voltage ECO on a routed stage, as in the partition
-# (flow/scripts/eco_vt.tcl): no net is routed again. The setup step also
-# gives the input ports' paths in shift a 20 ps margin, which covers the
-# 13.1 ps by which flat timing reads them worse (own-7).
-ENGINE_VT_IN ?= 6_4_skew
+# (flow/scripts/eco_vt.tcl): no net is routed again. Partition 0's earlier
+# clock pin leaves a table crossing into it from a late engine leaf at
+# -6.6 ps after the gates' rounds, all 14 of its buffers at the fast
+# flavour, so the setup step then gives the launching flip-flops of such
+# paths the faster flavour (eskew-1). It also gives the input ports' paths in
+# shift a 20 ps margin, which covers the 13.1 ps by which flat timing reads
+# them worse (own-7).
+ENGINE_VT_IN ?= 6_4_clock
 ENGINE_VT_SETUP_MARGIN_PS = 3
 $(ENGINE)/6_5_vt_setup.odb: $(ENGINE)/$(ENGINE_VT_IN).odb $(ENGINE)/$(ENGINE_VT_IN).spef flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
 	@echo "vt eco, setup: dice_engine from $(ENGINE_VT_IN)"
-	$(ENGINE_BACK_ENV) CORNERS=SS ECO_VT_STEP=setup ECO_VT_ROUNDS=4 SETUP_MARGIN_PS=$(ENGINE_VT_SETUP_MARGIN_PS) ECO_VT_SHIFT_MARGIN_PS=20 SPEF_IN=$(ENGINE_VT_IN) \
+	$(ENGINE_BACK_ENV) CORNERS=SS ECO_VT_STEP=setup ECO_VT_ROUNDS=4 SETUP_MARGIN_PS=$(ENGINE_VT_SETUP_MARGIN_PS) ECO_VT_SHIFT_MARGIN_PS=20 ECO_VT_LAUNCH=1 SPEF_IN=$(ENGINE_VT_IN) \
 	  STAGE_IN=$(ENGINE_VT_IN) STAGE_OUT=6_5_vt_setup $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt_setup.log
 $(ENGINE)/6_5_vt_hold.odb: $(ENGINE)/6_5_vt_setup.odb flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
 	@echo "vt eco, hold: dice_engine"
@@ -241,9 +209,9 @@ $(ENGINE)/6_6_grid.odb: $(ENGINE)/6_5_vt.odb flow/dice_engine/grid_edges.tcl
 	$(ENGINE_BACK_ENV) STAGE_IN=6_5_vt STAGE_OUT=6_6_grid $(OPENROAD) flow/dice_engine/grid_edges.tcl 2>&1 | tee $(ENGINE)/logs/6_6_grid.log
 
 # The final database comes from the detailed route through the in-place
-# clock stages, the electrical ECO, the threshold-voltage ECO and the grid
-# ECO. The engine has no sizing ECO: a resized cell moves its neighbours'
-# pins, and the electrical ECO routes only the nets of its new cells.
+# clock stage, the threshold-voltage ECO and the grid ECO. The engine has no
+# ECO with a reroute: one stalled at 558 router violations (eeco-1), and a
+# smaller one stopped on pins of kept nets in every try (eslew-1).
 ENGINE_FINAL_STAGE ?= 6_6_grid
 $(ENGINE)/6_final.odb: $(ENGINE)/$(ENGINE_FINAL_STAGE).odb flow/scripts/finish.tcl flow/scripts/names.tcl
 	@echo "final: dice_engine from $(ENGINE_FINAL_STAGE)"

@@ -28,9 +28,6 @@ foreach inst [$block getInsts] {
 # Repair setup by sizing alone, then hold at both corners. Unchanged cells
 # are held in place, so that only new and resized cells move.
 global_route -start_incremental
-if {[info exists ::env(ECO_TIE_MAX_FANOUT)]} {
-    source flow/scripts/eco_ties.tcl
-}
 if {[info exists ::env(ECO_ELECTRICAL)] && $::env(ECO_ELECTRICAL)} {
     source flow/scripts/eco_electrical.tcl
 }
@@ -119,22 +116,6 @@ foreach inst $held {
     }
 }
 puts "eco: $unheld held cells resized after they were held, free to move"
-# New cells keep ECO_PAD_SITES free sites on each side: placed against a scan
-# flip-flop, a new buffer left that flop's SE pin without an access point
-# (DRT-1231 on u_egress.page_data[908]_reg/SE, in eeco-1 and in the first
-# electrical ECO alike)
-set new_cells {}
-if {[info exists ::env(ECO_PAD_SITES)]} {
-    foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
-            lappend new_cells [get_cells [$inst getName]]
-        }
-    }
-    if {$new_cells ne {}} {
-        set_placement_padding -instances $new_cells -left $::env(ECO_PAD_SITES) -right $::env(ECO_PAD_SITES)
-        puts "eco: [llength $new_cells] new cells padded by $::env(ECO_PAD_SITES) sites a side"
-    }
-}
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -241,50 +222,6 @@ foreach inst $changed {
         }
     }
 }
-# The router's first pass keeps each routed net and, per worker of 7 by 7
-# global routing cells, looks up the access points of the pins that the
-# net's wires touch inside it. A pin whose M2 shape a worker edge cuts just
-# right of its left end has its access point on the far side of that edge,
-# and the run stops (DRT-1231 on u_egress.page_data[908]_reg/SE and
-# page_data[107]_reg/SE, both cut 17 and 23 nm from their left end). With
-# ECO_WORKER_CUT_NM, such pins' signal nets are routed again from their
-# guides; clock nets keep their wires.
-if {[info exists ::env(ECO_WORKER_CUT_NM)]} {
-    set cut [expr {round($::env(ECO_WORKER_CUT_NM) * $dbu / 1000.0)}]
-    set grid_x [[$block getGCellGrid] getGridX]
-    set step [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
-    set origin [lindex $grid_x 0]
-    set cut_pins 0
-    set cut_nets 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller]} continue
-        set transform [$inst getTransform]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-            set hit 0
-            foreach geometry [$iterm getGeometries] {
-                lassign $geometry box_layer box
-                if {[$box_layer getName] ne "M2"} continue
-                set x1 [$box xMin]
-                set x2 [$box xMax]
-                set edge [expr {$origin + (($x1 - $origin) / $step + 1) * $step}]
-                if {$edge < $x2 && $edge - $x1 <= $cut} {
-                    set hit 1
-                }
-            }
-            if {$hit} {
-                incr cut_pins
-                if {![dict exists $touched [$net getName]]} {
-                    dict set touched [$net getName] $net
-                    incr cut_nets
-                }
-            }
-        }
-    }
-    puts "eco: $cut_pins pins cut by a first-pass worker edge within $::env(ECO_WORKER_CUT_NM) nm of their M2 shape's left end, $cut_nets more nets routed again"
-}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -306,32 +243,12 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
     global_route -end_incremental
 }
 
-# The rows are filled again ahead of routing where ECO_FILL_BEFORE_ROUTE is
-# set, so that the router plans pin access among the same cells as the
-# detailed route did (flow/scripts/drt.tcl): without them, the engine's
-# route stopped twice on one scan flip-flop's SE pin far from every changed
-# cell (DRT-1231 on u_egress.page_data[908]_reg/SE)
-if {[info exists ::env(ECO_FILL_BEFORE_ROUTE)] && $::env(ECO_FILL_BEFORE_ROUTE)} {
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    puts "eco: rows filled before routing"
-}
-
 # Route the dropped nets. Should a pin still lack an access point, first
 # route again the scan enable nets kept beside the changed cells (a new cell
 # beside a scan flip-flop left its SE pin without access at the engine:
 # DRT-1231 on u_egress.page_data[908]_reg/SE); then drop every signal wire
 # and route the whole block again from fresh guides.
-# With ECO_REUSE_PIN_ACCESS the router keeps the access points that the
-# detailed route stored in the database, which its kept wires were drawn to:
-# access computed again among those wires left pins of kept nets with none
-# inside a worker (DRT-1231 on u_egress.page_data[908]_reg/SE, then on
-# u_hash.fetch_value[16]_reg/SI in the second iteration)
-set route_args [list -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_violations.rpt -verbose 1]
-if {[info exists ::env(ECO_REUSE_PIN_ACCESS)] && $::env(ECO_REUSE_PIN_ACCESS)} {
-    lappend route_args -no_pin_access
-}
-set routed [expr {![catch {detailed_route {*}$route_args} message]}]
+set routed [expr {![catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_violations.rpt -verbose 1} message]}]
 if {!$routed && [string match *DRT-1231* $message] && [dict size $kept_near] > 0} {
     puts "eco: detailed routing stopped ($message), routing the [dict size $kept_near] scan enable nets kept beside changed cells again"
     global_route -start_incremental

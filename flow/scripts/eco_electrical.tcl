@@ -118,9 +118,6 @@ foreach corner $corners {
     }
 }
 dict for {name cell} $drivers {
-    # A tie cell's net is split by tie cells (eco_ties.tcl), never buffered;
-    # its extracted wires still hold the loads that the split moved away
-    if {[regexp {^TIE} [get_name [get_lib_cells -of_objects $cell]]]} continue
     foreach driver [get_pins -of_objects $cell -filter "direction==output"] {
         set net [get_nets -of_objects $driver]
         set loads {}

@@ -200,6 +200,20 @@ if {$step eq "setup"} {
             $round $path_count $margin $swapped [sta::worst_slack -max]]
         if {$swapped == 0} break
     }
+    # Launching flip-flops of paths still under the margin, whose gates have
+    # no faster flavour left, go one flavour faster with ECO_VT_LAUNCH: a
+    # faster flip-flop's clock-to-output is shorter (a table crossing into
+    # partition 0 from a late engine leaf ran through 14 buffers of the
+    # fastest flavour, eskew-1)
+    if {[info exists ::env(ECO_VT_LAUNCH)] && $::env(ECO_VT_LAUNCH)} {
+        set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $margin -sort_by_slack]
+        set path_count [llength $paths]
+        set swapped [vt_move $paths vt_faster 1 [dict create] original]
+        puts [format "eco_vt: launch round, %d paths under %.1f ps, %d cells swapped, WNS %.1f ps" \
+            $path_count $margin $swapped [sta::worst_slack -max]]
+    }
+
     # Paths from the input ports in shift take a margin of their own: flat
     # timing counts the ports' external delay from its own reference
     # register and read the scan enable's path into the clock gate _72630_
