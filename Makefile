@@ -262,7 +262,7 @@ check-floorplan:
 # The floorplan check must fail on a bank turned R180
 check-floorplan-fault:
 	@test -f $(GATHER)/5_place.odb || { echo "check-floorplan-fault: no placed partition"; exit 1; }
-	FAULT_OUT=$(GATHER)/fault/5_place.odb openroad -no_init -no_splash -exit tests/faults/turn_bank.tcl
+	FAULT_IN=$(GATHER)/5_place.odb FAULT_OUT=$(GATHER)/fault/5_place.odb openroad -no_init -no_splash -exit tests/faults/turn_bank.tcl
 	@if CHECK_ODB=$(GATHER)/fault/5_place.odb CHECK_START_ODB=$(GATHER)/3_scan.odb SCAN_CHAINS=8 \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl | tee $(GATHER)/fault/check.log; then \
 	  echo "check-floorplan-fault: the check passed a turned bank"; exit 1; fi
@@ -313,9 +313,9 @@ xprop: $(GATHER)/1_synth.v $(ENGINE)/1_synth.v
 	scripts/xprop/run.sh --gather-netlist $(GATHER)/1_synth.v --engine-netlist $(ENGINE)/1_synth.v --out $(BUILD)/own-checks/xprop
 
 # The four-state check must fail on a register without its reset
-xprop-fault:
-	tests/faults/xprop_dice_gather.sh
-	tests/faults/xprop_cells.sh
+xprop-fault: $(GATHER)/1_synth.v
+	tests/faults/xprop_dice_gather.sh $(BUILD)/own-checks/xprop-fault
+	tests/faults/xprop_cells.sh $(BUILD)/own-checks/xprop-cells-fault $(GATHER)/1_synth.v
 
 # SLVT share of the placed partition
 slvt: $(GATHER)/5_place.odb
