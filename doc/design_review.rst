@@ -143,9 +143,9 @@ partition cycle model are described in the Models document and pass in
        that passes alone fails flat timing.
      - minor
      - The partition's scan ports get 0.5 ns inside in ``shift``.
-     - Flat timing in ``shift`` (``own-4``)
-     - open: -12.5 ps at SS on one crossing, ``scan_in[28]`` through partition
-       2's ``scan_in[6]``, whose hold buffer takes 727 ps
+     - Flat timing in ``shift`` (``own-4``, ``own-9``)
+     - passed: +13.6 ps at SS in ``shift`` (``own-9``), after -12.5 ps on
+       ``scan_in[28]`` through partition 2's ``scan_in[6]`` in ``own-4``
    * - R11
      - A core reset clears the fail map while the synchronised done still
        reads 1, so a capture reads done and no failures after a failed run.
@@ -183,9 +183,10 @@ partition cycle model are described in the Models document and pass in
        named.
      - Placed timing at SS with scan flip-flops and OCV (``place-1``,
        ``eplace-7``), sign-off slack at each level (``signoff-11``,
-       ``signoff-13``), flat timing (``own-4``)
-     - passed at each level: +5.5 ps and +3.2 ps at SS. Flat timing through
-       the hierarchy misses by 54.6 ps on crossings into the partitions
+       ``signoff-13``, ``signoff-17``, ``signoff-20``), flat timing
+       (``own-4``, ``own-9``)
+     - passed at each level: +3.25 ps and +3.2 ps at SS. Flat timing through
+       the hierarchy passes at +4.5 ps (``own-9``; -54.6 ps in ``own-4``)
    * - S1
      - After a core reset, an overlapping sender that was not reset sends the
        rest of chunk N's code beats after configuration N+1, and they are
@@ -355,11 +356,11 @@ partition cycle model are described in the Models document and pass in
      - Flat timing at SS and FF on the routed engine built with the change
        and the views with derate margins decides it.
      - Flat timing (``make flat-timing``) on the routed ``b2`` engine
-       (``own-6``)
-     - open: crossings out of the partitions keep +21.6 ps of setup at SS
-       (in: +26.5 ps), but hold out of them fails by 2.0 ps at FF on 10
-       endpoints (in: +12.8 ps); the partitions' medians sit 6.0 to
-       29.5 ps after the engine's at SS
+       (``own-6``, ``own-9``)
+     - passed in ``own-9``: crossings +11.1 ps of setup at SS and +0.2 ps
+       of hold at FF, with the partitions' clock pins within 6 ps of each
+       other (``eskew-1``); hold out of them had failed by 2.0 ps at FF in
+       ``own-6``
    * - G2
      - The view's minimum clock tree path (240.7 ps at SS) is an early
        arrival, 8.8 ps before the partition's earliest late arrival
@@ -372,8 +373,9 @@ partition cycle model are described in the Models document and pass in
      - The two errors nearly cancel in the trial (the derate adds about
        14 ps late). The Specification (Clock trees) states the estimate;
        flat timing measures it.
-     - ``eclock-2``, flat timing on the next routed engine
-     - open
+     - ``eclock-2``, flat timing on the routed engine (``own-9``)
+     - passed: 98.3 ps through the hierarchy at SS and 94.5 ps at FF in
+       flat timing (``own-9``)
    * - G3
      - The 99th-percentile target adds 1,824 delay buffers and 16.6% of
        clock power (10.07 to 11.73 mW at SS, about 2.2 mW at the virus

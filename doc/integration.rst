@@ -533,6 +533,33 @@ Every target takes ``BUILD`` (default ``build``) and writes below it.
      - ``dice_engine/reports/routed.png``, ``floorplan.png``
      - ``engine-image``, ``engine-floorplan-image``
 
+The Liberty view was timed against flat timing of the whole hierarchy at
+the engine's ports, with the engine's own ``func`` constraints around both
+(``make view-compare``, run ``vcompare-2``). At SS the view reads the inputs
+3.4 to 27.6 ps worse for setup and the outputs up to 9.2 ps better. Two
+inputs matter, because the view reads them late where flat timing passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Flat setup slack (ps)
+     - View setup slack (ps)
+   * - ``out_ready``
+     - +5.1
+     - -12.0
+   * - ``in_valid``
+     - +15.7
+     - +0.6
+
+At FF the view reads hold 5.1 to 12.9 ps better at the inputs and 11.5 to
+19.1 ps better at the outputs, because its clock-to-output arc follows the
+late path, so keep that much hold margin on paths out of the engine. When
+you source the engine's constraints around the view, note that they take
+the view's own clock pin (about 46 ps at SS) as their reference register,
+so every budget starts several hundred ps early. Count the budgets from the
+mean arrival in the table above instead.
+
 The abstract blocks every layer that the engine uses over the whole outline
 and gives the signal pins and the bump landings. The Liberty views are
 written from the routed engine with the partitions' own views, one session a
@@ -563,11 +590,11 @@ The following rest on estimates.
   power is left out.
 * The SRAMs have no layout, so DRC and LVS take them as their LEF pins.
 
-The engine is not signed off. ``signoff-13`` is SIGNOFF OPEN in routing,
-drc, ir, clocks, electrical and levels, and timing through the hierarchy
-fails (-54.6 ps setup at SS on crossings from the engine into the
-partitions, ``own-4``). The items that affect you are the port skew of 93.0
-ps at SS on 30 of the 1,551 port registers (some ingress configuration
-registers are clocked at 495 ps against the mean of 588 ps), the static drop
-above, and the slew of up to 2.59 ns on the ``test_mode`` tree. Each open
-item is listed with its figure in ``signoff/pending``.
+The engine is not signed off. ``signoff-20`` is SIGNOFF OPEN in electrical
+(35 pins over their slew limit: the TAP's set pins on one tie cell and five
+table inputs of partition 0) and in the ir and drc checks, whose figures are
+faults of the sign-off command. Setup and hold by the partition views, the
+clocks, routing, LVS and the levels check pass, and flat timing through the
+hierarchy passes (``own-9``). The item that affects you is the static drop:
+the project's own check reads 1.835% of VDD in the engine against its 1.8%
+share. Each open item is listed with its figure in ``signoff/pending``.

@@ -844,9 +844,21 @@ branches by threshold voltage: clock cells whose every sink comes more than
 50 ps after the median take the fast flavour, and drivers whose every sink
 comes more than 35 ps before it the slow one. The engine's own spread fell
 from 132.6 to 76.7 ps at SS, and the ingress clock gate's enable, launched
-from a late branch, met setup (``signoff-18``). A rerouting ECO of the
-engine for its slew pins left 558 routing violations (``eeco-1``) and is not
-part of the flow.
+from a late branch, met setup (``signoff-18``). The same stage then brings
+each partition's clock pin to within 6 ps of the earliest one, its own delay
+chain taking the fast flavour from the pin up, since partition 0's pin came
+23.5 ps late and its latest sink set the skew through the hierarchy
+(``eskew-1``). The threshold-voltage ECO that follows also gives a faster
+flavour to the launching flip-flop of a path whose gates have none left (a
+table crossing into partition 0 from a late engine leaf), and a 20 ps
+margin to the input ports' paths in shift, which flat timing reads 13.1 ps
+worse than the engine's own session.
+
+The engine has no ECO that routes again. One that buffered the slew pins
+and added hold cells stalled at 558 router violations (``eeco-1``). A
+smaller one, with tie cells for the TAP's set pins and five buffers, stopped
+in every try on a pin of a kept net that a router worker's edge cut off from
+its access point (``eslew-1``).
 
 The tree builder puts a non-default rule (double spacing) on every net of
 its trees, the balancing step's delay chains included. Global routing keeps

@@ -100,3 +100,10 @@ signoff-17,fc3c94a,dice_gather,"sign-off of the wire-4 database (stages 6_7_wire
 signoff-18,fc3c94a,dice_engine,"sign-off of the b2 engine with the in-place clock stage 6_4_clock and the signoff-17 partition",4.5,0.0,2.5,,1011 M4.W.3 (tool row),13234,81622,"SIGNOFF OPEN: 26 passed; open ir (tool row, 2.043%/2.414%), drc (tool row), electrical (35 slew pins); slack passes (setup +4.5 ps SS, shift +8.3 ps, hold +2.5 ps FF); levels pass; power 282.8 mW; 46 min at 8 jobs"
 own-7,fc3c94a,both,"own checks on the databases of signoff-17 and signoff-18 (flat timing, skew, scan shift, BIST through the TAP)",-4.8,,1.2,,,,,"FAIL: flat setup +1.5 ps func and bist, -4.8 ps shift (scan_en into _72630_/SE), hold +1.2 ps at FF, crossings +27.1 ps; skew through the hierarchy 116.4 ps SS and 99.1 ps FF (partition 0's pin 23 ps late), 68.2 ps inside each partition; scan shift 8 and 38 chains and BIST pass"
 own-8,fc3c94a+,dice_engine,"flat timing with the partitions' clock pins brought together by threshold voltage (scratch engine build)",4.5,,-0.4,,,,,"not taken: flat setup +4.5 ps SS (shift +3.8), skew through the hierarchy 95.4 ps SS and 93.8 ps FF (pass), hold -0.4 ps at FF on 2 crossings; the view reads a 450 ps table crossing into partition 0 at -6.5 ps, so sign-off would fail setup"
+eslew-1,a16f925,dice_engine,"electrical ECO stage 6_4_slew on the in-place clock stage (TIEHI split into 8 tie cells, 5 slew buffers, no sizing), six route tries",,,,,,,,"not taken: no try wrote a database; DRT-1231 on u_egress.page_data[908]_reg/SE in tries 1 to 3 (free sites beside the new cells, rows filled before routing), on page_data[107]_reg/SE once its net was routed again, on u_hash.fetch_value[16]_reg/SI in the third pass after 363 nets on first-pass worker edges were routed again (1,612 then 111 violations); -no_pin_access crashed (DRT-0218, pin access index); the pins lie on router worker edges away from every changed cell"
+eskew-1,working tree on a16f925,dice_engine,"partition clock pins within 5 ps by threshold voltage in the in-place clock stage, then the threshold-voltage ECO with a launch round and a 20 ps shift margin on port paths",3.6,0.0,2.5,,,,,"flow's one-corner sessions: partition 0's pin 20.9 ps earlier; gate rounds left -6.6 ps on g_gather[0].table_word[94]_reg into tbl_data[94] (14 repeaters already fast), the launch round took it to +3.6 ps; shift +8.3 -> +23.1 ps; 781 cells swapped; taken"
+vcompare-1,working tree on a133854,dice_engine,"engine hand-off views of the signoff-18 database timed against flat timing at the ports (make view-compare)",,,,,,,,"func at SS, ten worst each way: view minus flat -17.1 ps on out_ready (view -15.6 ps, flat +1.5 ps) and -15.2 ps on in_valid; all inputs -27.6 to -3.4 ps, outputs -0.1 to +9.2 ps; hold at FF inputs +5.1 to +12.9 ps, outputs +11.5 to +19.1 ps (view optimistic); engine-views 4 min 27 s"
+signoff-19,working tree on a16f925,dice_engine,"sign-off of the first eskew-1 build (partition clock pins within 5 ps, launch round, shift margin)",3.58,0.0,2.52,,1011 M4.W.3 (tool row),13234,81622,"SIGNOFF OPEN: 26 passed; open ir (tool row, 2.043%/2.414%), drc (tool row), electrical (35 slew pins); not taken, since flat timing then missed hold at FF by 0.4 ps"
+signoff-20,e304556,dice_engine,"sign-off of the b2 engine with the partitions' clock pins within 6 ps, the launch round and the shift margin (eskew-1) and the signoff-17 partition",3.2,0.0,2.5,,1011 M4.W.3 (tool row),13234,81622,"SIGNOFF OPEN: 26 passed; open ir (tool row, 2.043%/2.414%), drc (tool row), electrical (35 slew pins); slack passes (setup +3.2 ps SS, shift +23.1 ps, hold +2.5 ps FF); clocks and levels pass; power 282.85 mW; about 45 min at 8 jobs"
+own-9,e304556,both,"own checks on the databases of signoff-17 and signoff-20 (flat timing, skew, scan shift, BIST and its stuck-bit cases, layout, SLVT share, engine IR)",4.5,,0.2,,,,,"flat timing PASS: setup +4.5 ps func and bist, +13.6 ps shift at SS, hold +0.2 ps at FF, skew through the hierarchy 98.3 ps SS and 94.5 ps FF; skew script PASS (engine's own sinks 76.7 ps SS); scan 38 chains, BIST and 3 stuck-bit cases pass; SLVT 2.06% and 4.37%; engine IR own FAIL 1.835% VDD"
+vcompare-2,e304556,dice_engine,"engine hand-off views of the signoff-20 database timed against flat timing at the ports (make view-compare)",,,,,,,,"func at SS: out_ready view -12.0 ps against flat +5.1 ps, in_valid +0.6 against +15.7 ps; ranges as vcompare-1 (inputs -27.6 to -3.4 ps, outputs -0.1 to +9.2 ps; hold at FF +5.1 to +19.1 ps optimistic)"

@@ -11,8 +11,8 @@ dice_engine,exceptions,15
 dice_engine,hold_slack_ns,0.002518
 dice_engine,max_delays_ns,10.909
 dice_engine,period_ns,0.909
-dice_engine,power_mw,282.828
-dice_engine,setup_slack_ns,0.004536
+dice_engine,power_mw,282.852
+dice_engine,setup_slack_ns,0.003205
 dice_engine,synth_cells,48037
 dice_engine,timed_endpoints,133386
 dice_engine,wire_length_um,904300
