@@ -74,6 +74,22 @@ Worst drop of each rail
      - 1.944%, 2.295%
      - injection columns of partitions 3 and 1
      - as the line above
+   * - Partition VDD, VSS
+     - ``signoff-17``
+     - **0.567%**, **0.541%**
+     - (99.9, 46.2) and (101.4, 45.9) um
+     - as ``signoff-14``, the final partition
+   * - Engine VDD, VSS, own check
+     - ``own-9``
+     - 1.835%, 1.767%
+     - partition 1's south-east corner (275.0, 2.0) and (274.7, 1.6) um
+     - the grid ECO on the engine build ``b2``, the final engine
+   * - Engine VDD, VSS, the command's figure
+     - ``signoff-20``
+     - 2.043%, 2.414%
+     - injection columns of partitions 3 and 1, (212.3, 337.9) and
+       (212.3, 47.8) um
+     - as the line above
 
 The engine's own check (``make engine-ir-own``) stands in for the command's
 figure, because the command feeds each partition's whole current at the
@@ -117,6 +133,11 @@ Partition, ``signoff-14`` (M5 straps every 1.8 um), VDD and VSS:
 .. image:: img/ir/dice_gather_virus_VDD_signoff14.png
 .. image:: img/ir/dice_gather_virus_VSS_signoff14.png
 
+Partition, ``signoff-17`` (the final partition), VDD and VSS:
+
+.. image:: img/ir/dice_gather_virus_VDD_signoff17.png
+.. image:: img/ir/dice_gather_virus_VSS_signoff17.png
+
 The first partition maps (``signoff-1``, ``dice_gather_virus_*_before.png``)
 and those of ``signoff-3`` were drawn each on its own scale, and their tables
 are no longer kept, so they are not drawn again on the common scale.
@@ -135,6 +156,15 @@ Engine, the own check's tables, before (``ir-3``) and after (``ir-5``):
 .. image:: img/ir/dice_engine_own_VDD_ir5.png
 .. image:: img/ir/dice_engine_own_VSS_ir3.png
 .. image:: img/ir/dice_engine_own_VSS_ir5.png
+
+The final engine (build ``b2``), the command's tables (``signoff-20``) and
+the own check's (``own-9``), VDD and VSS. The own check still reads VDD
+0.035% over the engine's share at partition 1's south-east corner:
+
+.. image:: img/ir/dice_engine_virus_VDD_signoff20.png
+.. image:: img/ir/dice_engine_virus_VSS_signoff20.png
+.. image:: img/ir/dice_engine_own_VDD_own9.png
+.. image:: img/ir/dice_engine_own_VSS_own9.png
 
 The first engine maps at virus power (``signoff-5``) were drawn on their own
 scale and their tables are no longer kept.
