@@ -107,3 +107,5 @@ signoff-19,working tree on a16f925,dice_engine,"sign-off of the first eskew-1 bu
 signoff-20,e304556,dice_engine,"sign-off of the b2 engine with the partitions' clock pins within 6 ps, the launch round and the shift margin (eskew-1) and the signoff-17 partition",3.2,0.0,2.5,,1011 M4.W.3 (tool row),13234,81622,"SIGNOFF OPEN: 26 passed; open ir (tool row, 2.043%/2.414%), drc (tool row), electrical (35 slew pins); slack passes (setup +3.2 ps SS, shift +23.1 ps, hold +2.5 ps FF); clocks and levels pass; power 282.85 mW; about 45 min at 8 jobs"
 own-9,e304556,both,"own checks on the databases of signoff-17 and signoff-20 (flat timing, skew, scan shift, BIST and its stuck-bit cases, layout, SLVT share, engine IR)",4.5,,0.2,,,,,"flat timing PASS: setup +4.5 ps func and bist, +13.6 ps shift at SS, hold +0.2 ps at FF, skew through the hierarchy 98.3 ps SS and 94.5 ps FF; skew script PASS (engine's own sinks 76.7 ps SS); scan 38 chains, BIST and 3 stuck-bit cases pass; SLVT 2.06% and 4.37%; engine IR own FAIL 1.835% VDD"
 vcompare-2,e304556,dice_engine,"engine hand-off views of the signoff-20 database timed against flat timing at the ports (make view-compare)",,,,,,,,"func at SS: out_ready view -12.0 ps against flat +5.1 ps, in_valid +0.6 against +15.7 ps; ranges as vcompare-1 (inputs -27.6 to -3.4 ps, outputs -0.1 to +9.2 ps; hold at FF +5.1 to +19.1 ps optimistic)"
+irwhatif-1,working tree on 645afe8,dice_engine,"engine own IR check with one layer at 1% of its sheet resistance (scratch copy of engine_ir.tcl), on the database of signoff-20",,,,,,,,VDD worst partition feed 1.835% as built; M9 and V8 at 1%: 0.268%; M9: 0.315%; M8 and V7: 0.477%; M7 and V6: 0.425%; V8: 1.545%; V7 and V6: 1.660%; M9 takes most of the drop
+irjoin-1,working tree on 645afe8,dice_engine,"grid ECO with the handed M9 pieces joined to their VDD neighbours (4 um), on 6_5_vt of b2, own IR check",,,,,,,,"20 pieces joined; own IR VDD 1.725% (was 1.835%), VSS 1.767% (unchanged); both PASS against 1.8%"

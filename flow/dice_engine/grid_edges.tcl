@@ -140,6 +140,41 @@ foreach entry [concat [lrange $vss_m9 0 4] [lrange $vss_m9 end-4 end]] {
     }
 }
 
+# Join each handed M9 piece to its VDD neighbour on the side of the die's
+# centre across the 1 um gap between them, so that 4 um of M9 stand where
+# two straps of 1.5 um stood (the deck's widest M9). M9 carried most of the
+# drop into partition 1's south-east corner: with M9 at a hundredth of its
+# resistance the engine's own IR check read 0.32% there against 1.835%
+# (own-9), against 1.55% for V8 and 1.66% for V6 and V7 alike (trial
+# irwhatif-1); joined, 1.725% (trial irjoin-1).
+set gap [expr {round(1.0 * $units)}]
+set strap_width [expr {round(1.5 * $units)}]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set vdd_m9_all [rail_shapes $vdd $m9]
+set joined 0
+foreach piece $vdd_m9_all {
+    if {[$piece xMax] - [$piece xMin] != $strap_width} continue
+    if {[$piece yMax] > $corner_height && [$piece yMin] < $top - $corner_height} continue
+    set x0 [$piece xMin]
+    set x1 [$piece xMax]
+    if {($x0 + $x1) / 2 > $centre_x} {
+        set bx0 [expr {$x0 - $gap}]
+        set bx1 $x0
+    } else {
+        set bx0 $x1
+        set bx1 [expr {$x1 + $gap}]
+    }
+    foreach box $vdd_m9_all {
+        if {$box eq $piece} continue
+        if {([$box xMax] == $bx0 || [$box xMin] == $bx1) && [$box yMin] <= [$piece yMin] && [$box yMax] >= [$piece yMax]} {
+            odb::dbSBox_create $vdd_wire $m9 $bx0 [$piece yMin] $bx1 [$piece yMax] STRIPE
+            incr joined
+            break
+        }
+    }
+}
+puts "grid_edges: $joined handed M9 pieces joined to a neighbour"
+
 # Widen the outermost VDD M9 straps to the die edge
 set vdd_m9 [lsort -integer -index 0 [lmap box [rail_shapes $vdd $m9] {
     if {[$box yMax] - [$box yMin] < 300 * $units} continue
