@@ -369,6 +369,16 @@ skew: $(GATHER)/6_final.odb $(ENGINE)/6_final.odb
 	  SKEW_ODB=$(GATHER)/6_final.odb SKEW_SPEF=$(GATHER)/6_final.spef SKEW_CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
 	  SKEW_ODB=$(ENGINE)/6_final.odb SKEW_SPEF=$(ENGINE)/6_final.spef SKEW_CORNER=$$corner SKEW_VIEWS=$(ENGINE_VIEWS) SKEW_HARDENED=dice_gather openroad -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
 	done; exit $$status
+# Engine clock insertion delay at each corner, for the integration notes
+.PHONY: insertion-delay
+insertion-delay: $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEWS)/dice_gather_$(corner).lib)
+	@mkdir -p $(OWN)/insertion_delay
+	@for corner in $(VIEW_CORNERS); do \
+	  DELAY_ODB=$(ENGINE)/6_final.odb DELAY_SPEF=$(ENGINE)/6_final.spef DELAY_CORNER=$$corner DELAY_VIEWS=$(ENGINE_VIEWS) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/insertion_delay.tcl > $(OWN)/insertion_delay/$$corner.log 2>&1 || { tail -3 $(OWN)/insertion_delay/$$corner.log; exit 1; }; \
+	  grep '^delay:' $(OWN)/insertion_delay/$$corner.log; \
+	done
+
 # IR maps of the virus vector from a whole sign-off run (doc/img/ir)
 ir-maps: ir-maps-gather ir-maps-engine
 # One colour scale a level for every map, before and after each grid change:
