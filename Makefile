@@ -427,7 +427,7 @@ FLAT = $(OWN)/flat_timing
 FLAT_INPUTS = $(ENGINE)/6_final.v $(ENGINE)/6_final.spef $(GATHER)/6_final.v $(GATHER)/6_final.spef
 FLAT_ENV = ENGINE_NETLIST=$(ENGINE)/6_final.v ENGINE_SPEF=$(ENGINE)/6_final.spef \
 	GATHER_NETLIST=$(GATHER)/6_final.v GATHER_SPEF=$(GATHER)/6_final.spef REPORT=$(FLAT) THREADS=2
-flat-timing: $(LIB_STAMP) $(FLAT_INPUTS) scripts/flat_timing.tcl
+flat-timing: $(LIB_STAMP) $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/timing_setup.tcl
 	@mkdir -p $(FLAT)
 	@$(FLAT_ENV) CORNER=SS sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/SS.log 2>&1 & slow=$$!; \
 	$(FLAT_ENV) CORNER=FF sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/FF.log 2>&1 & fast=$$!; \
@@ -439,7 +439,7 @@ flat-timing-fault: $(FLAT_INPUTS)
 # View-based against flat timing on the crossings between the levels
 # (runs/crossing-1.rst)
 .PHONY: crossing-table crossing-table-fault
-crossing-table: $(LIB_STAMP) $(FLAT_INPUTS) scripts/crossing_table.tcl
+crossing-table: $(LIB_STAMP) $(FLAT_INPUTS) scripts/crossing_table.tcl scripts/timing_setup.tcl
 	@mkdir -p $(OWN)/crossing
 	$(FLAT_ENV) GATHER_VIEWS=$(ENGINE_VIEWS) REPORT=$(OWN)/crossing CORNER=SS sta -no_init -exit scripts/crossing_table.tcl
 crossing-table-fault: $(FLAT_INPUTS)
@@ -450,7 +450,7 @@ crossing-table-fault: $(FLAT_INPUTS)
 .PHONY: view-compare view-compare-fault
 VIEW_COMPARE = $(OWN)/view_compare
 VIEW_COMPARE_INPUTS = $(FLAT_INPUTS) $(ENGINE_HANDOFF)/dice_engine_SS.lib $(ENGINE_HANDOFF)/dice_engine_FF.lib
-view-compare: $(LIB_STAMP) $(VIEW_COMPARE_INPUTS) scripts/view_compare.tcl
+view-compare: $(LIB_STAMP) $(VIEW_COMPARE_INPUTS) scripts/view_compare.tcl scripts/timing_setup.tcl
 	@mkdir -p $(VIEW_COMPARE)
 	$(FLAT_ENV) ENGINE_VIEWS=$(ENGINE_HANDOFF) REPORT=$(VIEW_COMPARE) sta -no_init -exit scripts/view_compare.tcl 2>&1 | tee $(VIEW_COMPARE)/view_compare.log
 view-compare-fault: $(VIEW_COMPARE_INPUTS)

@@ -5,6 +5,9 @@ proc fail {reason} {
     exit 1
 }
 
+# Load the shared setup procs
+source [file join [file dirname [file normalize [info script]]] timing_setup.tcl]
+
 # Read the settings
 foreach name {SKEW_ODB SKEW_CORNER} {
     if {![info exists ::env($name)]} {
@@ -23,17 +26,7 @@ if {![file exists $::env(SKEW_ODB)]} {
 
 # Read the cells of the corner before the database, so that it links
 source $platform/liberty_suppressions.tcl
-set views 0
-foreach vt {L R SL} {
-    foreach group {AO OA SIMPLE INVBUF SEQ} {
-        set view [lindex [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_*.lib] 0]
-        if {$view eq ""} {
-            fail "no $group ${vt}VT $corner view in $lib_dir (make libs)"
-        }
-        read_liberty $view
-        incr views
-    }
-}
+set views [read_cell_views $lib_dir $corner]
 puts "skew: $views cell views at $corner"
 
 # Read the macros' views: the kit's typical view for the SRAMs, and the

@@ -5,6 +5,9 @@ proc fail {reason} {
     exit 1
 }
 
+# Load the shared setup procs
+source [file join [file dirname [file normalize [info script]]] timing_setup.tcl]
+
 # Read the settings
 foreach name {CORNER ENGINE_NETLIST ENGINE_SPEF GATHER_NETLIST GATHER_SPEF REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -31,23 +34,9 @@ foreach mode $modes {
 # Find the inputs before moving to the checkout, which the constraints expect
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
-set inputs {}
-foreach name {ENGINE_NETLIST ENGINE_SPEF GATHER_NETLIST GATHER_SPEF} {
-    set path [file normalize $::env($name)]
-    if {![file isfile $path]} {
-        fail "$name $::env($name) not found"
-    }
-    dict set inputs $name $path
-}
+set inputs [input_files {ENGINE_NETLIST ENGINE_SPEF GATHER_NETLIST GATHER_SPEF}]
 set report [file normalize $::env(REPORT)]
-set platform /opt/orfs/flow/platforms/asap7
-if {[info exists ::env(PLATFORM_DIR)]} {
-    set platform [file normalize $::env(PLATFORM_DIR)]
-}
-set lib_dir [file join $root build lib]
-if {[info exists ::env(LIB_DIR)]} {
-    set lib_dir [file normalize $::env(LIB_DIR)]
-}
+lassign [kit_folders $root] platform lib_dir
 set sdc_dir [file join $root flow sdc]
 if {[info exists ::env(ENGINE_SDC_DIR)]} {
     set sdc_dir [file normalize $::env(ENGINE_SDC_DIR)]
@@ -134,96 +123,20 @@ puts "flat: $corner $mode, reports in $out"
 # The kit's Liberty puts timing groups on output pins (STA-1212), which the
 # platform also silences.
 suppress_msg 1212
-foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        set view [lindex [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_*.lib] 0]
-        if {$view eq ""} {
-            fail "no $group ${vt}VT $corner view in $lib_dir (make libs)"
-        }
-        read_liberty $view
-    }
-}
+read_cell_views $lib_dir $corner
 
 # Read the macros of both levels, from their typical views
-set macros {}
-foreach json {design.json designs/dice_gather.json} {
-    set file [open $json]
-    set text [read $file]
-    close $file
-    if {![regexp {"macros"\s*:\s*\[([^]]*)\]} $text -> names]} {
-        fail "no macro list in $json"
-    }
-    foreach {quoted name} [regexp -all -inline {"([^"]+)"} $names] {
-        if {$name ne "dice_gather" && $name ni $macros} {
-            lappend macros $name
-        }
-    }
-}
-foreach macro $macros {
-    set view $platform/lib/NLDM/$macro.lib
-    if {![file isfile $view]} {
-        fail "no timing view $view for $macro"
-    }
-    read_liberty $view
-}
+set macros [read_macro_views $platform]
 puts "flat: [llength [get_libs *]] timing views at $corner, macros [join $macros {, }]"
 
 # Link the engine over the partition's gates
-read_verilog [dict get $inputs GATHER_NETLIST]
-read_verilog [dict get $inputs ENGINE_NETLIST]
-if {[catch {link_design dice_engine} message]} {
-    fail "dice_engine does not link: $message"
-}
-
-# Stop on a black box, which the linker leaves for a module it lacks
-set leaves 0
-set unlinked {}
-foreach inst [get_cells -hierarchical *] {
-    if {[$inst is_leaf]} {
-        incr leaves
-        if {[$inst liberty_cell] eq "NULL"} {
-            lappend unlinked "[get_full_name $inst] ([get_name [$inst cell]])"
-        }
-    }
-}
-if {[llength $unlinked]} {
-    fail "[llength $unlinked] instances are not linked, first [lindex $unlinked 0]"
-}
+set netlists [list [dict get $inputs GATHER_NETLIST] [dict get $inputs ENGINE_NETLIST]]
+lassign [link_engine $netlists] leaves expected
 set copies {}
 foreach copy [get_cells -filter "ref_name == dice_gather" *] {
     dict set copies [get_full_name $copy] $copy
 }
-set expected [lmap index {0 1 2 3} {string cat "g_gather\[$index\].u_gather"}]
-if {[lsort [dict keys $copies]] ne $expected} {
-    fail "the partition copies are {[lsort [dict keys $copies]]}, not {$expected}"
-}
 puts "flat: $leaves leaf instances linked, partition copies [join $expected {, }]"
-
-# Count the drivers that have no parasitics
-proc annotation {{listing 0}} {
-    sta::redirect_string_begin
-    if {$listing} {
-        report_parasitic_annotation -report_unannotated
-    } else {
-        report_parasitic_annotation
-    }
-    set text [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> bare]
-            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-        fail "unparsed annotation report: [string range $text 0 200]"
-    }
-    return [list $bare $partial $text]
-}
-
-proc spef_design {path} {
-    set file [open $path]
-    set head [read $file 4096]
-    close $file
-    if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $head -> design]} {
-        fail "$path has no *DESIGN line in its header"
-    }
-    return $design
-}
 
 # Read the engine's parasitics first. A copy's port nets are added to the
 # engine nets that they join, and a later read of the engine would replace them.
@@ -315,19 +228,11 @@ proc engine_derate {command operation} {
 }
 
 # Read the engine's constraints with propagated clocks
-set ::clock_tree_built 1
 set engine_sdc $sdc_dir/dice_engine_$mode.sdc
 puts "flat: reading $engine_sdc"
 trace add execution ::sta::set_timing_derate enter engine_derate
-if {[catch {source $engine_sdc} message]} {
-    fail "$engine_sdc: $message"
-}
+read_constraints $engine_sdc
 trace remove execution ::sta::set_timing_derate enter engine_derate
-foreach clock [all_clocks] {
-    if {![$clock is_propagated]} {
-        fail "[get_name $clock] is not propagated after $engine_sdc"
-    }
-}
 foreach {label pin} [array get ::clock_arrival::chosen] {
     puts "flat: port budgets of [lindex [split $label ,] 0] count from [lindex [split $label ,] 1]"
 }

@@ -5,6 +5,9 @@ proc fail {reason} {
     exit 1
 }
 
+# Load the shared setup procs
+source [file join [file dirname [file normalize [info script]]] timing_setup.tcl]
+
 # Read the settings
 foreach name {DELAY_ODB DELAY_SPEF DELAY_CORNER DELAY_VIEWS} {
     if {![info exists ::env($name)]} {
@@ -26,15 +29,7 @@ foreach path [list $::env(DELAY_ODB) $::env(DELAY_SPEF) $partition_view] {
 
 # Read the cells, the SRAMs' typical views and the partition's view of the corner
 source $platform/liberty_suppressions.tcl
-foreach vt {L R SL} {
-    foreach group {AO OA SIMPLE INVBUF SEQ} {
-        set view [lindex [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_*.lib] 0]
-        if {$view eq ""} {
-            fail "no $group ${vt}VT $corner view in $lib_dir (make libs)"
-        }
-        read_liberty $view
-    }
-}
+read_cell_views $lib_dir $corner
 foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram7_256x256} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }

@@ -10,6 +10,9 @@ proc fail {reason} {
     exit 1
 }
 
+# Load the shared setup procs
+source [file join [file dirname [file normalize [info script]]] timing_setup.tcl]
+
 # Read the settings
 foreach name {ENGINE_NETLIST ENGINE_SPEF GATHER_NETLIST GATHER_SPEF ENGINE_VIEWS REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -34,42 +37,17 @@ if {![string is integer -strict $rows] || $rows < 1} {
 # Find the inputs before moving to the checkout, which the constraints expect
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
-set inputs {}
-foreach name {ENGINE_NETLIST ENGINE_SPEF GATHER_NETLIST GATHER_SPEF} {
-    set path [file normalize $::env($name)]
-    if {![file isfile $path]} {
-        fail "$name $::env($name) not found"
-    }
-    dict set inputs $name $path
-}
+set inputs [input_files {ENGINE_NETLIST ENGINE_SPEF GATHER_NETLIST GATHER_SPEF}]
 
 # Check that each view is the engine's, written for its corner
 set views {}
 foreach corner $corners {
     set view [file normalize [file join $::env(ENGINE_VIEWS) dice_engine_$corner.lib]]
-    if {![file isfile $view]} {
-        fail "no $corner view $view"
-    }
-    set file [open $view]
-    set head [read $file 2000]
-    close $file
-    if {![regexp {library\s*\(\s*"?([^")\s]+)"?\s*\)} $head -> library]} {
-        fail "$view has no library line"
-    }
-    if {$library ne "dice_engine_$corner"} {
-        fail "$view is library $library, not dice_engine_$corner"
-    }
+    check_view $view $corner dice_engine_$corner
     dict set views $corner $view
 }
 set report [file normalize $::env(REPORT)]
-set platform /opt/orfs/flow/platforms/asap7
-if {[info exists ::env(PLATFORM_DIR)]} {
-    set platform [file normalize $::env(PLATFORM_DIR)]
-}
-set lib_dir [file join $root build lib]
-if {[info exists ::env(LIB_DIR)]} {
-    set lib_dir [file normalize $::env(LIB_DIR)]
-}
+lassign [kit_folders $root] platform lib_dir
 set sdc [file join $root flow sdc dice_engine_func.sdc]
 if {![file isfile $sdc]} {
     fail "$sdc not found"
@@ -333,74 +311,16 @@ suppress_msg 1212
 # meets both clocks warns that core_clk and tck have no common period
 # (STA-1010) and is still right
 suppress_msg 1010
-foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        set cells [lindex [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_*.lib] 0]
-        if {$cells eq ""} {
-            fail "no $group ${vt}VT $corner view in $lib_dir (make libs)"
-        }
-        read_liberty $cells
-    }
-}
+read_cell_views $lib_dir $corner
 
 # Read the macros of both levels, from their typical views
-set macros {}
-foreach json {design.json designs/dice_gather.json} {
-    if {[catch {open $json} file]} {
-        fail "cannot read $json: $file"
-    }
-    set text [read $file]
-    close $file
-    if {![regexp {"macros"\s*:\s*\[([^]]*)\]} $text -> names]} {
-        fail "no macro list in $json"
-    }
-    foreach {quoted name} [regexp -all -inline {"([^"]+)"} $names] {
-        if {$name ne "dice_gather" && $name ni $macros} {
-            lappend macros $name
-        }
-    }
-}
-foreach macro $macros {
-    set macro_view $platform/lib/NLDM/$macro.lib
-    if {![file isfile $macro_view]} {
-        fail "no timing view $macro_view for $macro"
-    }
-    read_liberty $macro_view
-}
+read_macro_views $platform
 
 if {$session eq "flat"} {
     # Link the engine over the partition's gates
-    read_verilog [dict get $inputs GATHER_NETLIST]
-    read_verilog [dict get $inputs ENGINE_NETLIST]
-    if {[catch {link_design dice_engine} message]} {
-        fail "dice_engine does not link: $message"
-    }
-    set unlinked {}
-    foreach inst [get_cells -hierarchical *] {
-        if {[$inst is_leaf] && [$inst liberty_cell] eq "NULL"} {
-            lappend unlinked "[get_full_name $inst] ([get_name [$inst cell]])"
-        }
-    }
-    if {[llength $unlinked]} {
-        fail "[llength $unlinked] instances are not linked, first [lindex $unlinked 0]"
-    }
-    set copies [lsort [lmap copy [get_cells -filter "ref_name == dice_gather" *] {get_full_name $copy}]]
-    set expected [lmap index {0 1 2 3} {string cat "g_gather\[$index\].u_gather"}]
-    if {$copies ne $expected} {
-        fail "the partition copies are {$copies}, not {$expected}"
-    }
+    set netlists [list [dict get $inputs GATHER_NETLIST] [dict get $inputs ENGINE_NETLIST]]
+    set expected [lindex [link_engine $netlists] 1]
     puts "compare: $corner flat, dice_engine linked, partition copies [join $expected {, }]"
-
-    # Count the drivers that have no parasitics
-    proc bare_drivers {} {
-        sta::redirect_string_begin
-        report_parasitic_annotation
-        set text [sta::redirect_string_end]
-        if {![regexp {Found (\d+) unannotated drivers} $text -> bare]} {
-            fail "unparsed annotation report: [string range $text 0 200]"
-        }
-        return $bare
-    }
 
     # Read the engine's parasitics first. A copy's port nets are added to the
     # engine nets that they join, and a later read of the engine would replace them.
@@ -410,25 +330,7 @@ if {$session eq "flat"} {
     }
     foreach {name level path} $spefs {
         set spef [dict get $inputs $name]
-        set file [open $spef]
-        set head [read $file 4096]
-        close $file
-        if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $head -> design]} {
-            fail "$name $spef has no *DESIGN line in its header"
-        }
-        if {$design ne $level} {
-            fail "$name $spef is the SPEF of $design, not $level"
-        }
-        set bare [bare_drivers]
-        set options [expr {$path eq "" ? {} : [list -path $path]}]
-        if {[catch {read_spef {*}$options $spef} message]} {
-            fail "cannot read $spef[expr {$path eq "" ? "" : " into $path"}]: $message"
-        }
-        set remaining [bare_drivers]
-        puts "compare: $corner flat, $name annotates [expr {$bare - $remaining}] drivers[expr {$path eq "" ? "" : " in $path"}]"
-        if {$remaining >= $bare} {
-            fail "$spef annotates no driver[expr {$path eq "" ? "" : " in $path"}]"
-        }
+        read_parasitics $name $spef $level $path "compare: $corner flat, $name" "$name $spef"
     }
 } else {
     # Read the reference registers of the budgets in flat timing
@@ -441,13 +343,7 @@ if {$session eq "flat"} {
 
     # Wrap the view in a top of its own, with the view's signal pins as ports
     set view [dict get $views $corner]
-    if {[catch {read_liberty $view} message]} {
-        fail "cannot read $view: $message"
-    }
-    set cell [get_lib_cells -quiet dice_engine_$corner/dice_engine]
-    if {$cell eq ""} {
-        fail "$view has no cell dice_engine"
-    }
+    set cell [read_view $view dice_engine_$corner dice_engine]
     set names {}
     set declarations {}
     set connections {}
@@ -537,15 +433,7 @@ if {$session eq "flat"} {
 }
 
 # Read the engine's constraints with propagated clocks
-set ::clock_tree_built 1
-if {[catch {source $sdc} message]} {
-    fail "$sdc: $message"
-}
-foreach clock [all_clocks] {
-    if {![$clock is_propagated]} {
-        fail "[get_name $clock] is not propagated after $sdc"
-    }
-}
+read_constraints $sdc
 if {$session eq "view"} {
     puts "compare: $corner view, $::shifted port budgets counted from the flat reference registers"
 }
