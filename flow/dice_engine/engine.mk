@@ -199,13 +199,18 @@ $(ENGINE)/6_4_clock.spef: $(ENGINE)/6_4_clock.odb $(ENGINE)/6_3_route.spef
 # them worse (own-7).
 ENGINE_VT_IN ?= 6_4_clock
 ENGINE_VT_SETUP_MARGIN_PS = 3
+# Flat timing reads the crossing from partition 1's resp_code[124] into the
+# egress 2.2 to 2.3 ps worse for hold at FF than the partition's view does
+# (+0.2 against +2.5 ps in own-9, -0.2 against +2.0 ps in own-11), so the
+# engine's hold step keeps 5 ps where the partition's keeps 2.
+ENGINE_VT_HOLD_MARGIN_PS = 5
 $(ENGINE)/6_5_vt_setup.odb: $(ENGINE)/$(ENGINE_VT_IN).odb $(ENGINE)/$(ENGINE_VT_IN).spef flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
 	@echo "vt eco, setup: dice_engine from $(ENGINE_VT_IN)"
 	$(ENGINE_BACK_ENV) CORNERS=SS ECO_VT_STEP=setup ECO_VT_ROUNDS=4 SETUP_MARGIN_PS=$(ENGINE_VT_SETUP_MARGIN_PS) ECO_VT_SHIFT_MARGIN_PS=20 ECO_VT_LAUNCH=1 SPEF_IN=$(ENGINE_VT_IN) \
 	  STAGE_IN=$(ENGINE_VT_IN) STAGE_OUT=6_5_vt_setup $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt_setup.log
 $(ENGINE)/6_5_vt_hold.odb: $(ENGINE)/6_5_vt_setup.odb flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
 	@echo "vt eco, hold: dice_engine"
-	$(ENGINE_BACK_ENV) CORNERS=FF ECO_VT_STEP=hold ECO_VT_HOLD_MARGIN_PS=$(VT_HOLD_MARGIN_PS) SPEF_IN=$(ENGINE_VT_IN) \
+	$(ENGINE_BACK_ENV) CORNERS=FF ECO_VT_STEP=hold ECO_VT_HOLD_MARGIN_PS=$(ENGINE_VT_HOLD_MARGIN_PS) SPEF_IN=$(ENGINE_VT_IN) \
 	  STAGE_IN=6_5_vt_setup STAGE_OUT=6_5_vt_hold $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt_hold.log
 $(ENGINE)/6_5_vt.odb: $(ENGINE)/6_5_vt_hold.odb flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
 	@echo "vt eco, setup check: dice_engine"
