@@ -138,30 +138,38 @@ $(ENGINE)/6_2_grt.odb: $(ENGINE)/6_1_cts.odb flow/scripts/grt.tcl flow/scripts/g
 # Timing rounds on the global route, since the repaired buffers' routes
 # detour past the partitions (b2: +0.1 ps after repair, -134.1 ps once
 # routed)
-#
-# The stage also carries the electrical repair (flow/scripts/electrical.tcl):
-# tie nets split by place and a buffer 3 um outside a partition at each of
-# its inputs more than 60 um from its driver, placed before the route, and
-# repair_design with a 25% slew margin with test_mode and scan_en live after
-# the rounds. signoff-20 read 35 pins over their slew limit, and two
-# electrical ECOs on the routed database failed to route (eeco-1, eslew-1).
 ENGINE_GRT_REPAIR_ROUNDS = 3
-ENGINE_ELECTRICAL_ENV = TIE_MAX_FANOUT=16 GRT_ELECTRICAL_SLEW_MARGIN=25 \
-	GRT_PARTITION_PIN_SPAN_UM=60 GRT_PARTITION_PIN_OFFSET_UM=3 GRT_PARTITION_PIN_BUFFER=BUFx4f_ASAP7_75t_L
-$(ENGINE)/6_2_grt_repair.odb: $(ENGINE)/6_2_grt.odb flow/scripts/grt_repair.tcl flow/scripts/grt_route.tcl flow/scripts/grt_close.tcl \
-	  flow/scripts/electrical.tcl flow/scripts/tie_split.tcl flow/scripts/shift.tcl flow/dice_engine/partition_blockage.tcl $(ENGINE_OPEN_CTS)
+$(ENGINE)/6_2_grt_repair.odb: $(ENGINE)/6_2_grt.odb flow/scripts/grt_repair.tcl flow/scripts/grt_route.tcl flow/scripts/grt_close.tcl flow/dice_engine/partition_blockage.tcl $(ENGINE_OPEN_CTS)
 	@echo "global route timing rounds: dice_engine"
-	$(ENGINE_BACK_ENV) VIEWS=$(ENGINE_CTS_VIEWS) GRT_REPAIR_ROUNDS=$(ENGINE_GRT_REPAIR_ROUNDS) $(ENGINE_ELECTRICAL_ENV) STAGE_IN=6_2_grt STAGE_OUT=6_2_grt_repair \
+	$(ENGINE_BACK_ENV) VIEWS=$(ENGINE_CTS_VIEWS) GRT_REPAIR_ROUNDS=$(ENGINE_GRT_REPAIR_ROUNDS) STAGE_IN=6_2_grt STAGE_OUT=6_2_grt_repair \
 	  $(OPENROAD) flow/scripts/grt_repair.tcl 2>&1 | tee $(ENGINE)/logs/6_2_grt_repair.log
+
+# Electrical repair on the repaired global route (flow/scripts/grt_electrical.tcl):
+# tie nets split by place, then repair_design with a 25% slew margin, since
+# the global route estimate read partition 0's table crossings 23% under the
+# extracted route, in a view where test_mode and scan_en are live, the
+# timing rounds without buffer removal, and repair_design once more.
+# signoff-20 read 35 pins over their slew limit on the routed design, and
+# two electrical ECOs on it failed to route (eeco-1, eslew-1). With the
+# margin alone two table inputs of partition 0 stayed over the view's 80 ps,
+# 101 and 103 um from their drivers (eelec-1), so every partition input
+# more than 60 um from its driver gets a buffer 3 um outside the partition.
+ENGINE_TIE_MAX_FANOUT = 16
+ENGINE_ELECTRICAL_SLEW_MARGIN = 25
+ENGINE_PARTITION_PIN_ENV = GRT_PARTITION_PIN_SPAN_UM=60 GRT_PARTITION_PIN_OFFSET_UM=3 GRT_PARTITION_PIN_BUFFER=BUFx4f_ASAP7_75t_L
+$(ENGINE)/6_2_electrical.odb: $(ENGINE)/6_2_grt_repair.odb flow/scripts/grt_electrical.tcl flow/scripts/tie_split.tcl flow/scripts/grt_route.tcl flow/scripts/grt_close.tcl flow/scripts/shift.tcl flow/dice_engine/partition_blockage.tcl $(ENGINE_OPEN_CTS)
+	@echo "electrical repair on the global route: dice_engine"
+	$(ENGINE_BACK_ENV) VIEWS=$(ENGINE_CTS_VIEWS) TIE_MAX_FANOUT=$(ENGINE_TIE_MAX_FANOUT) GRT_ELECTRICAL_SLEW_MARGIN=$(ENGINE_ELECTRICAL_SLEW_MARGIN) $(ENGINE_PARTITION_PIN_ENV) \
+	  GRT_ELECTRICAL_ROUNDS=2 STAGE_IN=6_2_grt_repair STAGE_OUT=6_2_electrical $(OPENROAD) flow/scripts/grt_electrical.tcl 2>&1 | tee $(ENGINE)/logs/6_2_electrical.log
 
 # The engine's last router violations sit in stubborn tiles that the later
 # iterations (2 to 4 minutes each) do not clear: from the fifth to the
 # twentieth they fell from 54 to 43 (eroute-1). The ECO stage routes again
 # around them.
 ENGINE_DRT_END_ITERATION ?= 12
-$(ENGINE)/6_3_route.odb: $(ENGINE)/6_2_grt_repair.odb flow/scripts/drt.tcl
+$(ENGINE)/6_3_route.odb: $(ENGINE)/6_2_electrical.odb flow/scripts/drt.tcl
 	@echo "detailed route: dice_engine"
-	$(ENGINE_BACK_ENV) VIEWS=$(ENGINE_CTS_VIEWS) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_2_grt_repair $(OPENROAD) flow/scripts/drt.tcl 2>&1 | tee $(ENGINE)/logs/6_3_route.log
+	$(ENGINE_BACK_ENV) VIEWS=$(ENGINE_CTS_VIEWS) DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) STAGE_IN=6_2_electrical $(OPENROAD) flow/scripts/drt.tcl 2>&1 | tee $(ENGINE)/logs/6_3_route.log
 
 $(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/scripts/names.tcl $(ENGINE_OPEN)
 	@echo "extract: dice_engine"

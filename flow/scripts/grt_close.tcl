@@ -24,15 +24,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     grt_mark "repair round $round done"
 }
 
-# Repair slew after the timing rounds
-if {[info exists ::env(GRT_ELECTRICAL_SLEW_MARGIN)]} {
-    estimate_parasitics -global_routing
-    electrical_counts "before repair"
-    electrical_repair last
-    report_check_types -max_slew -max_capacitance -violators > $reports/${prefix}_electrical.txt
-    grt_mark "electrical repair done"
-}
-
 global_connect
 check_placement -verbose -report_file_name $reports/${prefix}_legality.txt
 

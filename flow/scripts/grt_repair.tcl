@@ -12,12 +12,6 @@ proc grt_mark {step} {
 }
 grt_mark "start"
 
-# Place the electrical edits ahead of the route
-if {[info exists ::env(GRT_ELECTRICAL_SLEW_MARGIN)]} {
-    source flow/scripts/shift.tcl
-    source flow/scripts/electrical.tcl
-}
-
 # Route the repaired stage again, then repair on its routes
 source flow/scripts/grt_route.tcl
 set incremental_args [lrange $congestion_args 2 end]

@@ -1,5 +1,5 @@
 # Tie nets split by place, sourced by the electrical stage on the global
-# route (flow/scripts/electrical.tcl)
+# route (flow/scripts/grt_electrical.tcl)
 #
 # Synthesis maps constants with one tie cell per module (hilomap
 # -singleton), and at the engine one TIEHI drives the 114 asynchronous set

@@ -1,27 +1,38 @@
-# Electrical repair on the global route
+# Electrical repair on the repaired global route, ahead of detailed routing
 #
-# Sourced by the global route stages where GRT_ELECTRICAL_SLEW_MARGIN is set.
-# The engine's routed design read 35 pins over their slew limit in sign-off
-# (signoff-20), all seen on the global route already, and two electrical
-# ECOs on the routed database failed to route (eeco-1, eslew-1):
+# The timing rounds on the global route (grt_repair.tcl) resize and buffer
+# for timing after the last repair_design, and may remove the buffers that
+# it put in. The engine's routed design then read 35 pins over their slew
+# limit in sign-off (signoff-20), all seen at this stage already, and two
+# electrical ECOs on the routed database failed to route (eeco-1, eslew-1):
 # - 27 asynchronous set pins of the TAP on one TIEHI with 114 loads along a
 #   46 um column, up to 356 ps against 320 ps. Synthesis maps each module's
 #   constants to one tie cell (hilomap -singleton), and no repair stage
-#   splits a tie net, so the loads are grouped by place, each group with a
-#   tie cell of its own (flow/scripts/tie_split.tcl).
+#   splits a tie net: the loads are grouped by place here, each group with
+#   a tie cell of its own (flow/scripts/tie_split.tcl).
 # - Partition 0's table data pins at the end of 133 um crossings, up to
-#   184 ps against the 80 ps that the partition's view allows. The global
+#   184 ps against the 80 ps that the partition's view allows; the global
 #   route estimate read 150 ps, 23% under the extracted route.
 # - One ingress feed register's pins behind a scan flip-flop's 33 um net,
 #   356 ps extracted, under the limit in the global route estimate.
-# So repair_design runs after the timing rounds with a slew margin that
-# covers the estimate's shortfall, in a view where test_mode and scan_en are
-# live (a net held by case analysis is never repaired, while sign-off limits
-# its slew). The tie cells and the buffers at the partitions' pins go in
-# before the stage's global route, which then routes them with every other
-# net: a stage of its own that routed the repaired design globally again
-# gave the clock gate of u_remap.accumulator a 12.5 fF output net in place
-# of 6.4 fF, and the skew through the hierarchy rose to 102.1 ps (eelec-1).
+# So repair_design runs here with a slew margin that covers the estimate's
+# shortfall, in a view where test_mode and scan_en are live (a net held by
+# case analysis is never repaired, while sign-off limits its slew), then
+# the timing rounds run without buffer removal, and repair_design once more.
+
+set ::clock_tree_built 1
+source $::env(OPEN_TCL)
+source flow/scripts/shift.tcl
+set block [ord::get_db_block]
+set reports $out/reports
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_wire_rc -clock -layer M5
+
+proc grt_mark {step} {
+    puts "grt: $step at [clock format [clock seconds] -format %H:%M:%S -gmt 1] UTC"
+}
+grt_mark "start"
 
 # Slew violators in func and with test_mode and scan_en live
 proc electrical_counts {label} {
@@ -37,7 +48,6 @@ proc electrical_counts {label} {
 proc electrical_repair {label} {
     global incremental_args reports
     global_route -start_incremental
-    buffer_partition_pins
     enter_shift_mode
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $::env(GRT_ELECTRICAL_SLEW_MARGIN)
@@ -48,8 +58,7 @@ proc electrical_repair {label} {
     electrical_counts "after $label"
 }
 
-# Split the tie nets, then place the new cells among held cells
-set dbu [$block getDbUnitsPerMicron]
+# Split the tie nets, then place the new tie cells among held cells
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
@@ -61,15 +70,10 @@ source flow/scripts/tie_split.tcl
 # partition 0 end 80 to 103 um from their drivers. The global route estimate
 # read them under the margin's 60 ps, and the extracted route up to 85.6 ps
 # (eelec-1), so a buffer goes just outside the partition's edge at the pin.
-set pin_buffers 0
-proc buffer_partition_pins {} {
-    global block dbu pin_buffers
-    if {![info exists ::env(GRT_PARTITION_PIN_SPAN_UM)]} {
-        return
-    }
+if {[info exists ::env(GRT_PARTITION_PIN_SPAN_UM)]} {
     set span [expr {$::env(GRT_PARTITION_PIN_SPAN_UM) * $dbu}]
     set offset [expr {$::env(GRT_PARTITION_PIN_OFFSET_UM) * $dbu}]
-    set count 0
+    set pin_buffers 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} continue
         set edge [$inst getBBox]
@@ -99,7 +103,6 @@ proc buffer_partition_pins {} {
                 3 { set y [expr {[$edge yMax] + $offset}] }
             }
             incr pin_buffers
-            incr count
             set pin_name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
             insert_buffer -buffer_cell $::env(GRT_PARTITION_PIN_BUFFER) -load_pins [list $pin_name] \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -107,11 +110,8 @@ proc buffer_partition_pins {} {
             puts [format "electrical: %s buffered %.1f um from its driver" $pin_name [expr {$distance / double($dbu)}]]
         }
     }
-    puts "electrical: $count partition pins buffered"
+    puts "electrical: $pin_buffers partition pins buffered"
 }
-
-buffer_partition_pins
-
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
@@ -125,4 +125,40 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
-grt_mark "tie cells and partition pin buffers placed"
+grt_mark "tie nets split"
+
+# Route globally, then repair slew and capacitance on the routes
+source flow/scripts/grt_route.tcl
+set incremental_args [lrange $congestion_args 2 end]
+grt_mark "global route done"
+estimate_parasitics -global_routing
+electrical_counts "before repair"
+puts [format "grt: WNS %.1f ps, hold WNS %.1f ps before repair" [sta::worst_slack -max] [sta::worst_slack -min]]
+electrical_repair first
+grt_mark "electrical repair done"
+
+# Timing rounds as in grt_repair.tcl, without buffer removal, so that the
+# electrical buffers stay
+set rounds $::env(GRT_ELECTRICAL_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "grt: round %d, WNS %.1f ps, hold WNS %.1f ps before repair" $round $setup $hold]
+    if {$setup >= 0 && $hold >= 0} break
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+        -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    detailed_placement
+    global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/electrical_congestion_round$round.rpt
+    estimate_parasitics -global_routing
+    grt_mark "repair round $round done"
+}
+
+# Repair slew once more after the timing rounds
+electrical_repair last
+grt_mark "last electrical repair done"
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_violators.txt
+
+set ::env(GRT_REPAIR_ROUNDS) 0
+source flow/scripts/grt_close.tcl
