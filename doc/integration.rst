@@ -10,10 +10,11 @@ document. This document gives what you need to place, connect, time and
 power the block.
 
 Figures that will change with the next build name the run that made them.
-The engine's figures come from its whole sign-off run ``signoff-13``, the
-partition's from ``signoff-11``, and the clock insertion delays and the free
-M6 heights from ``eintegration-1``. All three read the final engine database
-of run ``evt-2``, which holds the partition that ``signoff-11`` judged.
+The engine's figures come from the sign-off run ``signoff-22`` and the own
+checks ``own-11`` on the engine build ``b4``, and the partition's from
+``signoff-17``. The free M6 heights come from ``eintegration-1`` on an older
+engine with the same floorplan and routing blockages, and some power
+figures from ``signoff-13`` and ``signoff-11``, as each table says.
 
 .. image:: img/dice_engine_floorplan.png
    :width: 800
@@ -204,15 +205,16 @@ No clock is divided or generated inside the engine. The crossings between
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The insertion delay was measured on the final database with its extracted
-wires, in one STA session per corner, with the functional constraints, the
-5% OCV derate and propagated clocks (run ``eintegration-1``). The mean is
-taken midway between the early and late arrival at each of the engine's 17,498
-``core_clk`` flip-flops. It is the point from which the port budgets count,
-and ``signoff-13`` reports the same means. The range runs from the earliest
+The insertion delay is measured on the final database with its extracted
+wires, in one STA session per corner, with the functional constraints and
+their derates and with propagated clocks (``make insertion-delay``, run
+``own-11`` on the ``b4`` engine). The mean is taken midway between the
+early and late arrival at each of the engine's 17,498 ``core_clk``
+flip-flops. It is the point from which the port budgets count, and sign-off
+reports the same mean (``signoff-22``). The range runs from the earliest
 early arrival to the latest late arrival. The partitions' registers are
-timed through their Liberty views, which add a clock tree path of 240.9 to
-324.3 ps at SS, 187.0 to 254.9 ps at TT and 157.8 to 215.6 ps at FF to the
+timed through their Liberty views, which add a clock tree path of 256.0 to
+339.1 ps at SS, 198.2 to 261.7 ps at TT and 163.3 to 221.6 ps at FF to the
 arrival at the partition's pin.
 
 .. list-table::
@@ -223,33 +225,36 @@ arrival at the partition's pin.
      - TT
      - FF
    * - ``core_clk`` mean at the engine's flip-flops
-     - 588.3
-     - 441.9
-     - 360.6
+     - 643.5
+     - 483.1
+     - 393.4
    * - ``core_clk`` range at the engine's flip-flops
-     - 451.3 to 702.8
-     - 341.4 to 534.1
-     - 279.0 to 441.1
+     - 567.2 to 755.7
+     - 426.3 to 561.3
+     - 347.7 to 454.9
    * - ``core_clk`` at the partitions' clock pins
-     - 246.6 to 329.0
-     - 184.9 to 259.3
-     - 151.5 to 222.2
+     - 330.7 to 389.1
+     - 246.8 to 290.7
+     - 201.1 to 237.9
    * - ``core_clk`` at the partitions' registers, through their views
-     - 487.5 to 653.3
-     - 371.9 to 514.1
-     - 309.3 to 437.8
+     - 586.7 to 728.1
+     - 445.1 to 552.5
+     - 364.4 to 459.5
    * - ``core_clk`` at the nine engine SRAMs
-     - 524.6 to 636.2
-     - 395.5 to 475.5
-     - 324.2 to 387.6
+     - 563.6 to 676.7
+     - 421.0 to 508.9
+     - 341.7 to 415.2
    * - ``tck`` mean at the 112 TCK-side registers
-     - 405.4
-     - 306.8
-     - 251.5
+     - 424.3
+     - 321.1
+     - 263.3
    * - ``tck`` range
-     - 271.0 to 470.4
-     - 208.3 to 354.9
-     - 174.2 to 289.7
+     - 290.3 to 490.0
+     - 222.5 to 369.3
+     - 185.7 to 301.7
+
+Six of the TCK-side registers sit behind a clock inverter and take the
+falling edge of ``tck``. Their delay counts from that edge.
 
 Because the budgets count from the mean arrival, the fabric router's
 registers must be clocked at the same time as the engine's mean register.
@@ -257,8 +262,8 @@ Your clock tree must therefore reach the engine's ``core_clk`` pin earlier
 than the router's registers by the mean insertion delay of the corner.
 The engine's Liberty views are written by the same command as the
 partition's, which records the insertion delay as minimum and maximum clock
-tree path arcs. No engine view had been built from the final database when
-these figures were taken, so compare its arcs with this table.
+tree path arcs. Compare those arcs with this table when you take a view
+from a later build.
 
 Port budgets
 ~~~~~~~~~~~~

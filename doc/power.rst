@@ -90,6 +90,16 @@ Worst drop of each rail
      - injection columns of partitions 3 and 1, (212.3, 337.9) and
        (212.3, 47.8) um
      - as the line above
+   * - Engine VDD, VSS, own check
+     - ``own-11``
+     - **1.725%**, **1.767%**
+     - partition 1's south-east corner (275.0, 2.0) and (274.7, 1.6) um
+     - M9 joined to 4 um at the corners (``irjoin-1``), engine build ``b4``
+   * - Engine VDD, VSS, the command's figure
+     - ``signoff-22``
+     - 2.031%, 2.414%
+     - injection columns of partitions 3 and 1
+     - as the line above
 
 The engine's own check (``make engine-ir-own``) stands in for the command's
 figure, because the command feeds each partition's whole current at the
@@ -166,13 +176,23 @@ the own check's (``own-9``), VDD and VSS. The own check still reads VDD
 .. image:: img/ir/dice_engine_own_VDD_own9.png
 .. image:: img/ir/dice_engine_own_VSS_own9.png
 
+Most of the drop into partition 1's south-east corner is taken on M9 between
+the bumps and the south edge (``irwhatif-1``: with M9 at a hundredth of its
+resistance the own check read 0.32%). The grid ECO therefore joins each M9
+piece that it hands to VDD at the corners to its VDD neighbour, which makes
+4 um of M9 of two 1.5 um straps. The own check on the engine build ``b4``
+(``own-11``) reads 1.725% on VDD, within the share, and VSS is unchanged:
+
+.. image:: img/ir/dice_engine_own_VDD_own11.png
+.. image:: img/ir/dice_engine_own_VSS_own11.png
+
 The first engine maps at virus power (``signoff-5``) were drawn on their own
 scale and their tables are no longer kept.
 
 Open
 ----
 
-The engine's drop on the rebuilt engine with the grid ECO and the drop of
-both levels together are not yet measured by a whole sign-off run. The
-partition's 0.568% and the engine's own 1.752% add to 2.32% against the
-2.4% total, with margins of 0.2 mV and 0.3 mV in the two shares.
+The engine's share is met by the own check on ``b4`` (1.725% and 1.767%),
+and the partition's by ``signoff-17`` (0.567% and 0.541%). Together they
+take 2.29% and 2.31% of the 2.4% total at the virus power. The command's
+own engine figure stays a ``tool:`` row.

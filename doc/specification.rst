@@ -858,7 +858,22 @@ The engine has no ECO that routes again. One that buffered the slew pins
 and added hold cells stalled at 558 router violations (``eeco-1``). A
 smaller one, with tie cells for the TAP's set pins and five buffers, stopped
 in every try on a pin of a kept net that a router worker's edge cut off from
-its access point (``eslew-1``).
+its access point (``eslew-1``). The electrical repair therefore runs on the
+global route, ahead of detailed routing, in a stage of its own
+(``6_2_electrical``). It splits each tie net of more than 16 loads into
+groups by place, each with its own tie cell, and places a buffer 3 um
+outside a partition at each partition input more than 60 um from its
+driver, since the view allows 80 ps there. It then repairs slew with a 25%
+margin, because the global route estimate read the long table crossings
+23% faster than the extracted route, with ``test_mode`` and ``scan_en``
+free, runs two timing rounds without buffer removal, and repairs slew once
+more (``eelec-2``). The stage routes the whole design globally again, and
+that route lengthened one clock gate's output net, so the engine's clock
+tree now ends 104.5 ps after its first sink at SS (pending row ``skew``).
+The engine's hold step keeps 5 ps of margin. Flat timing still reads one
+crossing out of partition 1 at -0.2 ps of hold at FF, which the engine's
+session reads at +19.3 ps through the partition's view (pending row
+``flat-timing``).
 
 The tree builder puts a non-default rule (double spacing) on every net of
 its trees, the balancing step's delay chains included. Global routing keeps

@@ -109,3 +109,11 @@ own-9,e304556,both,"own checks on the databases of signoff-17 and signoff-20 (fl
 vcompare-2,e304556,dice_engine,"engine hand-off views of the signoff-20 database timed against flat timing at the ports (make view-compare)",,,,,,,,"func at SS: out_ready view -12.0 ps against flat +5.1 ps, in_valid +0.6 against +15.7 ps; ranges as vcompare-1 (inputs -27.6 to -3.4 ps, outputs -0.1 to +9.2 ps; hold at FF +5.1 to +19.1 ps optimistic)"
 irwhatif-1,working tree on 645afe8,dice_engine,"engine own IR check with one layer at 1% of its sheet resistance (scratch copy of engine_ir.tcl), on the database of signoff-20",,,,,,,,VDD worst partition feed 1.835% as built; M9 and V8 at 1%: 0.268%; M9: 0.315%; M8 and V7: 0.477%; M7 and V6: 0.425%; V8: 1.545%; V7 and V6: 1.660%; M9 takes most of the drop
 irjoin-1,working tree on 645afe8,dice_engine,"grid ECO with the handed M9 pieces joined to their VDD neighbours (4 um), on 6_5_vt of b2, own IR check",,,,,,,,"20 pieces joined; own IR VDD 1.725% (was 1.835%), VSS 1.767% (unchanged); both PASS against 1.8%"
+eelec-1,c6b5303 without its partition pin step,dice_engine,"engine build b3: b2 up to 6_2_grt_repair, then the electrical stage 6_2_electrical (tie split, repair_design at a 25% slew margin with test_mode and scan_en live, two timing rounds), route, clock, VT and grid stages at 12 threads",-7.2,-10.0,10.0,,0,,,"global route after the stage -7.2 ps, hold +10.0 ps; detailed route 0 violations in 39 min 32 s; VT ECO 558 swaps, setup +3.1 ps SS, hold +2.6 ps FF; slew pins 35 to 2 in signoff-21; skew 102.1 ps (the accumulator's clock gate net 12.5 fF for 6.4)"
+signoff-21,c6b5303 (b3),dice_engine,"sign-off of the b3 engine (eelec-1) on the signoff-17 partition, 8 jobs, from a copy of the tree",3.1,0.0,2.6,,1011 M4.W.3 (tool row),13339,83007,"SIGNOFF OPEN: 25 passed; open ir (tool row, 2.031%/2.414%), drc (tool row), electrical (2 slew pins, tbl_data[190] 85.6 ps and tbl_data[206] 82.3 ps against 80 ps); power 283.03 mW"
+own-10,c6b5303 (b3),both,own checks on the databases of signoff-17 and signoff-21,3.8,,2.1,,,,,"flat timing FAIL on skew 102.1 ps SS (setup +3.8 ps, hold +2.1 ps FF pass); skew script FAIL 102.1 ps SS engine sinks; scan 38 chains and BIST pass; engine IR own PASS 1.725%/1.767%; insertion delay mean 642.3 ps SS"
+eelec-2,c6b5303 (b4),dice_engine,"engine build b4: eelec-1 plus a BUFx4f 3 um outside the partition at each partition input more than 60 um from its driver (14 pins), at 10 threads",0.1,0.0,10.0,,0,,,"global route after the stage +0.1 ps, hold +10.0 ps (469 hold buffers); detailed route 0 violations in 40 min 31 s at 33.3 GB; VT ECO 630 swaps, setup +0.9 ps SS, hold +2.0 ps FF; electrical passes; skew 104.5 ps"
+signoff-22,c6b5303 (b4),dice_engine,"sign-off of the b4 engine (eelec-2) on the signoff-17 partition, 8 jobs, from a copy of the tree",0.9,0.0,2.0,,1011 M4.W.3 (tool row),13313,82655,"SIGNOFF FAIL: 25 passed; failed electrical only on its stale pending row (every slew and capacitance item passes); open ir (tool row, 2.031%/2.414%), drc (tool row); power 282.93 mW"
+signoff-22b,working tree on 472ee64 (b4),dice_engine,lock and electrical checks again on the b4 engine with the electrical pending row removed,,,,,,,,"lock PASS, electrical PASS (19 of 19)"
+own-11,c6b5303 (b4),both,own checks on the databases of signoff-17 and signoff-22,0.9,,-0.2,,,,,"flat timing FAIL: skew 104.5 ps SS, hold -0.2 ps FF on partition 1 resp_code[124] into u_egress data_chain[252] (view +2.0 ps); skew script FAIL 104.5 ps; scan 38 chains, BIST pass; SLVT 4.20%; engine IR own PASS 1.725%/1.767%; insertion delay mean 643.5/483.1/393.4 ps"
+eelec-3,472ee64 (b5),dice_engine,"engine build b5: tie cells and partition pin buffers placed before the global route of 6_2_grt_repair, electrical repair after its rounds",-66.6,,9.7,,,,,round 1 began at -149.8 ps (b2: -116.5 ps); round 2 stopped on GRT-0232 routing congestion too high; flow reverted (7597da8)

@@ -207,10 +207,11 @@ $(ENGINE)/6_4_clock.spef: $(ENGINE)/6_4_clock.odb $(ENGINE)/6_3_route.spef
 # them worse (own-7).
 ENGINE_VT_IN ?= 6_4_clock
 ENGINE_VT_SETUP_MARGIN_PS = 3
-# Flat timing reads the crossing from partition 1's resp_code[124] into the
-# egress 2.2 to 2.3 ps worse for hold at FF than the partition's view does
-# (+0.2 against +2.5 ps in own-9, -0.2 against +2.0 ps in own-11), so the
-# engine's hold step keeps 5 ps where the partition's keeps 2.
+# The engine's hold step keeps 5 ps where the partition's keeps 2, since
+# flat timing read hold at FF up to 2.3 ps under the engine's own session
+# (own-9, own-11). It does not reach the crossing from partition 1's
+# resp_code[124] into the egress, which the view reads at +19.3 ps and flat
+# timing at -0.2 ps (ehold-1).
 ENGINE_VT_HOLD_MARGIN_PS = 5
 $(ENGINE)/6_5_vt_setup.odb: $(ENGINE)/$(ENGINE_VT_IN).odb $(ENGINE)/$(ENGINE_VT_IN).spef flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
 	@echo "vt eco, setup: dice_engine from $(ENGINE_VT_IN)"

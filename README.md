@@ -9,9 +9,9 @@ Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator,
 **The design is not signed off.** The partition `dice_gather` has SIGNOFF PASS; the engine `dice_engine` has not.
 
 - The partition's whole run `signoff-17` (flow of commit `fc3c94a`) is **SIGNOFF PASS** with 29 checks passed: setup +3.25 ps at SS, hold +2.0 ps at FF, no slew pin over the limit, IR 0.567% VDD and 0.541% VSS against 0.6%, routing, DRC and LVS clean.
-- The engine build `b2` (flow of commit `e304556`) is **SIGNOFF OPEN** in `signoff-20` with 26 checks passed: setup, hold, clocks, routing, LVS and levels pass. Open are slew (35 pins), and IR and M4.W.3 under the command's `tool:` rows.
-- Flat timing through the hierarchy on those databases passes (`own-9`): setup +4.5 ps at SS in `func` and `bist` and +13.6 ps in `shift`, hold +0.2 ps at FF, skew through the hierarchy 98.3 ps at SS and 94.5 ps at FF. The engine's in-place clock stage now brings the partitions' clock pins together and the threshold-voltage ECO repairs the crossings that this moves (`eskew-1`). Scan shift through all 38 chains, BIST through the TAP and the stuck-bit BIST cases pass on the final netlists.
-- A second ECO for the engine's slew pins, with tie cells for the TAP's set pins and five buffers, stopped in all six route tries on router pin access away from the changed cells (`eslew-1`), after the first left 558 violations (`eeco-1`). The 35 slew pins stay open.
+- The engine build `b4` (flow of commit `c6b5303`, `eelec-2`) passes every check of the sign-off command except its two `tool:` rows (`signoff-22`, with the electrical check run again without its pending row in `signoff-22b`): setup +0.9 ps at SS, hold +2.0 ps at FF, no slew or capacitance pin over its limit, clocks, routing, LVS and levels pass. Its electrical repair now runs on the global route, ahead of detailed routing: tie cells per group of the TAP's set pins, buffers beside the partitions' far inputs and a slew margin for the estimate, so the 35 slew pins of `signoff-20` are gone.
+- The project's own checks on `b4` (`own-11`) fail twice. The engine's clock tree ends 104.5 ps after its first sink at SS against 100 ps, because the electrical stage's second global route lengthened one clock gate's output net, and flat timing reads one crossing out of partition 1 at -0.2 ps of hold at FF, which the engine's session reads at +19.3 ps through the partition's view. The engine's own IR check passes at 1.725% VDD and 1.767% VSS, after the grid ECO joined the corner M9 straps (`irjoin-1`).
+- The earlier build `b2` (`signoff-20`, `own-9`) passes flat timing and skew through the hierarchy but keeps 35 slew pins. A build that moved the electrical edits ahead of the one global route of `6_2_grt_repair` stopped on routing congestion (`eelec-3`), and a hold margin of 5 ps on the `b4` route (`ehold-1`, build `b6`) left the failing crossing as it was.
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure and cause.
 
