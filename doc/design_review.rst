@@ -360,7 +360,9 @@ partition cycle model are described in the Models document and pass in
      - passed in ``own-9``: crossings +11.1 ps of setup at SS and +0.2 ps
        of hold at FF, with the partitions' clock pins within 6 ps of each
        other (``eskew-1``); hold out of them had failed by 2.0 ps at FF in
-       ``own-6``
+       ``own-6``. Open again on the engines with the electrical stage: the
+       crossing from partition 1's ``resp_code[124]`` reads -0.2 ps of hold
+       at FF flat and +19.3 ps through the view (``own-11``, ``own-12``)
    * - G2
      - The view's minimum clock tree path (240.7 ps at SS) is an early
        arrival, 8.8 ps before the partition's earliest late arrival
@@ -375,7 +377,9 @@ partition cycle model are described in the Models document and pass in
        flat timing measures it.
      - ``eclock-2``, flat timing on the routed engine (``own-9``)
      - passed: 98.3 ps through the hierarchy at SS and 94.5 ps at FF in
-       flat timing (``own-9``)
+       flat timing (``own-9``). Open again on the engines with the
+       electrical stage: 104.5 ps at SS, set by the engine's own tail
+       (``own-11``, ``own-12``, ``eelec-2``)
    * - G3
      - The 99th-percentile target adds 1,824 delay buffers and 16.6% of
        clock power (10.07 to 11.73 mW at SS, about 2.2 mW at the virus

@@ -10,8 +10,9 @@ document. This document gives what you need to place, connect, time and
 power the block.
 
 Figures that will change with the next build name the run that made them.
-The engine's figures come from the sign-off run ``signoff-22`` and the own
-checks ``own-11`` on the engine build ``b4``, and the partition's from
+The engine's figures come from the sign-off run ``signoff-23`` and the own
+checks ``own-12`` on the engine build ``b6``, and from ``own-11`` on ``b4``,
+which has the same route and clock tree. The partition's come from
 ``signoff-17``. The free M6 heights come from ``eintegration-1`` on an older
 engine with the same floorplan and routing blockages, and some power
 figures from ``signoff-13`` and ``signoff-11``, as each table says.
@@ -338,8 +339,8 @@ timed into 2 fF on ``in_ready``, 4 fF on the egress outputs and 10 fF on
 the reset on ``in_ready`` and ``out_valid`` and by ``test_mode`` on
 ``scan_out``. In ``func`` and ``bist`` you hold ``test_mode``, ``scan_en``
 and ``scan_in`` at 0, which is how the constraints time those modes. At the
-ports ``signoff-13`` measures +267.7 ps of output setup slack at SS and
-+20.1 ps of output hold slack at FF.
+ports ``signoff-23`` measures +268.8 ps of output setup slack at SS and
++37.2 ps of output hold slack at FF.
 
 Resets
 ------
@@ -420,7 +421,7 @@ until done is 1, about 20.5 us after the core sees the request. The fail map
 read in that capture is valid only if no core reset was asserted after the
 request. You write 0 to BIST_CTRL and send a configuration packet to resume.
 On the final netlists a run through the TAP was done after 25,248 core cycles
-with a clear fail map (``own-4``).
+with a clear fail map (``own-12``).
 
 Scan
 ----
@@ -448,7 +449,7 @@ after a scan test you apply both resets at their minimum lengths.
 The partitions' chains reach the partition from ``scan_in`` and leave it
 through the gate that forces ``scan_out`` to 0, with buffers but no engine
 flip-flop between. A full load takes 2,916 shift cycles (29.2 us). All 38
-chains shifted through on the final netlists (``own-4``).
+chains shifted through on the final netlists (``own-12``).
 
 Power
 -----
@@ -478,27 +479,28 @@ budget, and the engine's analysis holds the landings at the ideal supply.
      - Value
      - Run
    * - Power at the virus vector, TT
-     - 268.6 mW, of which 51.0 mW in each partition
-     - ``signoff-13``, ``signoff-11``
+     - 282.9 mW, of which about 51 mW in each partition
+     - ``signoff-23``, ``signoff-17``
    * - Current per rail at 0.7 V
-     - 384 mA (480 mA at 1.25 times the power)
-     - ``signoff-13``
+     - 404 mA (505 mA at 1.25 times the power)
+     - ``signoff-23``
    * - Mean current per bump at the virus vector
-     - 22.6 mA per VDD bump, 21.3 mA per VSS bump
-     - ``signoff-13``
+     - 23.8 mA per VDD bump, 22.5 mA per VSS bump
+     - ``signoff-23``
    * - Power density
-     - 2.5 W/mm2
-     - ``signoff-13``
+     - 2.6 W/mm2
+     - ``signoff-23``
    * - Static drop of the engine's grid, limit 1.8%
-     - **2.05%** VDD, **2.12%** VSS, worst inside partition 1 near
-       (212, 48) um
-     - ``signoff-13``
+     - 1.725% VDD, 1.767% VSS by the project's own check, worst at
+       partition 1's south-east corner (275.0, 2.0) um; the command reads
+       2.031% and 2.414% (a fault of the command)
+     - ``own-12``, ``signoff-23``
    * - Static drop of a partition's grid, limit 0.6%
-     - **0.695%** VDD, **0.654%** VSS
-     - ``signoff-11``
+     - 0.567% VDD, 0.541% VSS
+     - ``signoff-17``
 
-Both drops are over their shares, so the sum (2.8% at the virus power, or
-3.5% at 1.25 times it) is over the specification's limit.
+Both drops are within their shares, so the sum (2.29% on VDD and 2.31% on
+VSS at the virus power) stays within the specification's limit.
 
 Views and make targets
 ----------------------
@@ -595,11 +597,12 @@ The following rest on estimates.
   power is left out.
 * The SRAMs have no layout, so DRC and LVS take them as their LEF pins.
 
-The engine is not signed off. ``signoff-20`` is SIGNOFF OPEN in electrical
-(35 pins over their slew limit: the TAP's set pins on one tie cell and five
-table inputs of partition 0) and in the ir and drc checks, whose figures are
-faults of the sign-off command. Setup and hold by the partition views, the
-clocks, routing, LVS and the levels check pass, and flat timing through the
-hierarchy passes (``own-9``). The item that affects you is the static drop:
-the project's own check reads 1.835% of VDD in the engine against its 1.8%
-share. Each open item is listed with its figure in ``signoff/pending``.
+The engine is not signed off. On the engine build ``b6`` every check of the
+sign-off command passes except ir and drc, whose figures are faults of the
+command (``signoff-23``). The project's own IR check reads 1.725% of VDD and
+1.767% of VSS, within the engine's 1.8% share. Two own checks fail
+(``own-12``). The engine's clock tree ends 104.5 ps after its first sink at
+SS against the 100 ps allowed through the hierarchy, and flat timing reads
+one crossing out of partition 1 at -0.2 ps of hold at FF. The second item
+affects you only through the engine's own timing. Each open item is listed
+with its figure in ``signoff/pending``.
