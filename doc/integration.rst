@@ -13,18 +13,16 @@ Figures that will change with the next build name the run that made them.
 The engine's figures come from the sign-off run ``signoff-23`` and the own
 checks ``own-12`` on the engine build ``b6``, and from ``own-11`` on ``b4``,
 which has the same route and clock tree. The partition's come from
-``signoff-17``. The free M6 heights come from ``eintegration-1`` on an older
-engine with the same floorplan and routing blockages, and some power
-figures from ``signoff-13`` and ``signoff-11``, as each table says.
+``signoff-17``. The free M6 heights were measured in ``eintegration-1`` and drawn again
+from the GDS of ``b6`` with the same result.
 
 .. image:: img/dice_engine_floorplan.png
    :width: 800
    :alt: Engine floorplan from its GDS, with cell density, SRAMs, channels and M6 bands
 
-The picture is drawn from the GDS of the engine that ``signoff-16`` judged,
-by ``make engine-floorplan-image``; the figures in the tables of this
-section still come from the older database named above. The M6 bands in it are the heights at which the
-GDS holds no M6 shape anywhere between the west and east edges.
+The picture is drawn from the GDS of the engine that ``signoff-23`` judged,
+by ``make engine-floorplan-image``. The M6 bands in it are the heights at
+which the GDS holds no M6 shape anywhere between the west and east edges.
 
 Outline and pins
 ----------------

@@ -1,7 +1,7 @@
 Engine electrical edits inside the global route timing stage
 ============================================================
 
-Run ``eelec-3`` is the engine build ``b5``, flow of commit ``472ee64``: the
+Run ``eelec-3`` is the engine build ``b5``, flow of commit ``23c7c2e``: the
 ``b2`` database up to ``6_2_grt`` and a ``6_2_grt_repair`` stage that
 places the tie cells and the partition pin buffers before its global route
 and runs the electrical repair after its timing rounds (commit

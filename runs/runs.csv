@@ -116,7 +116,7 @@ eelec-2,c6b5303 (b4),dice_engine,"engine build b4: eelec-1 plus a BUFx4f 3 um ou
 signoff-22,c6b5303 (b4),dice_engine,"sign-off of the b4 engine (eelec-2) on the signoff-17 partition, 8 jobs, from a copy of the tree",0.9,0.0,2.0,,1011 M4.W.3 (tool row),13313,82655,"SIGNOFF FAIL: 25 passed; failed electrical only on its stale pending row (every slew and capacitance item passes); open ir (tool row, 2.031%/2.414%), drc (tool row); power 282.93 mW"
 signoff-22b,working tree on 472ee64 (b4),dice_engine,lock and electrical checks again on the b4 engine with the electrical pending row removed,,,,,,,,"lock PASS, electrical PASS (19 of 19)"
 own-11,c6b5303 (b4),both,own checks on the databases of signoff-17 and signoff-22,0.9,,-0.2,,,,,"flat timing FAIL: skew 104.5 ps SS, hold -0.2 ps FF on partition 1 resp_code[124] into u_egress data_chain[252] (view +2.0 ps); skew script FAIL 104.5 ps; scan 38 chains, BIST pass; SLVT 4.20%; engine IR own PASS 1.725%/1.767%; insertion delay mean 643.5/483.1/393.4 ps"
-eelec-3,472ee64 (b5),dice_engine,"engine build b5: tie cells and partition pin buffers placed before the global route of 6_2_grt_repair, electrical repair after its rounds",-66.6,,9.7,,,,,round 1 began at -149.8 ps (b2: -116.5 ps); round 2 stopped on GRT-0232 routing congestion too high; flow reverted (7597da8)
-ehold-1,472ee64 (b6),dice_engine,"engine build b6: b4 up to 6_5_vt_setup, then the hold step at a 5 ps margin, setup check, grid, final and GDS at 8 threads",0.9,0.0,2.7,,,,,"148 cells slower for hold (2 undone by the setup check); the crossing from partition 1 resp_code[124] reads +19.3 ps in the engine's session through the view and -0.2 ps flat, so the margin did not reach it"
-signoff-23,472ee64 (b6),dice_engine,"sign-off of the b6 engine (ehold-1) on the signoff-17 partition, 8 jobs, from the checkout",0.9,0.0,3.3,,1011 M4.W.3 (tool row),13313,82655,"SIGNOFF OPEN: 27 passed; open only ir (tool row, 2.031%/2.414%) and drc (tool row); lock, electrical, slack, clocks, routing, LVS, levels pass; power 282.92 mW"
-own-12,472ee64 (b6),both,own checks on the databases of signoff-17 and signoff-23,0.9,,-0.2,,,,,"flat timing FAIL: skew 104.5 ps SS, hold -0.2 ps FF (same crossing as own-11); skew script FAIL 104.5 ps; scan 38 chains, BIST pass; SLVT 4.20%; engine IR own PASS 1.725%/1.767%"
+eelec-3,23c7c2e (b5),dice_engine,"engine build b5: tie cells and partition pin buffers placed before the global route of 6_2_grt_repair, electrical repair after its rounds",-66.6,,9.7,,,,,round 1 began at -149.8 ps (b2: -116.5 ps); round 2 stopped on GRT-0232 routing congestion too high; flow reverted (7597da8)
+ehold-1,7597da8 (b6),dice_engine,"engine build b6: b4 up to 6_5_vt_setup, then the hold step at a 5 ps margin, setup check, grid, final and GDS at 8 threads",0.9,0.0,2.7,,,,,"148 cells slower for hold (2 undone by the setup check); the crossing from partition 1 resp_code[124] reads +19.3 ps in the engine's session through the view and -0.2 ps flat, so the margin did not reach it"
+signoff-23,7597da8 (b6),dice_engine,"sign-off of the b6 engine (ehold-1) on the signoff-17 partition, 8 jobs, from the checkout",0.9,0.0,3.3,,1011 M4.W.3 (tool row),13313,82655,"SIGNOFF OPEN: 27 passed; open only ir (tool row, 2.031%/2.414%) and drc (tool row); lock, electrical, slack, clocks, routing, LVS, levels pass; power 282.92 mW"
+own-12,7597da8 (b6),both,own checks on the databases of signoff-17 and signoff-23,0.9,,-0.2,,,,,"flat timing FAIL: skew 104.5 ps SS, hold -0.2 ps FF (same crossing as own-11); skew script FAIL 104.5 ps; scan 38 chains, BIST pass; SLVT 4.20%; engine IR own PASS 1.725%/1.767%"

@@ -3,7 +3,7 @@ Engine sign-off with the hold step's 5 ps margin
 
 Run ``signoff-23`` is the whole sign-off of the engine ``b6`` (``ehold-1``:
 the route of ``b4`` with the threshold-voltage hold step at a 5 ps margin)
-on the partition of ``signoff-17``, flow of commit ``472ee64``, sign-off
+on the partition of ``signoff-17``, flow of commit ``7597da8``, sign-off
 command 1.6d at 8 jobs, recorded, from the checkout, in about 36 minutes.
 Its verdict line::
 

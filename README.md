@@ -2,14 +2,14 @@
 
 Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator, built in ASAP7 for 1.1 GHz. It evaluates each chunk's dictionary through a short expression, gives every distinct result a new dense code, and translates the chunk's row codes at 32 codes a cycle through four hardened gather partitions (`dice_gather`) inside the engine top (`dice_engine`), about 102,000 instances and 41 SRAM macros.
 
-![Engine floorplan: the four partitions, the hash and dictionary macros, the channels and the M6 fabric bands (database of signoff-16)](doc/img/dice_engine_floorplan.png)
+![Engine floorplan: the four partitions, the hash and dictionary macros, the channels and the M6 fabric bands (GDS of the b6 engine of signoff-23)](doc/img/dice_engine_floorplan.png)
 
 ## Status
 
 **The design is not signed off.** The partition `dice_gather` has SIGNOFF PASS; the engine `dice_engine` has not.
 
 - The partition's whole run `signoff-17` (flow of commit `fc3c94a`) is **SIGNOFF PASS** with 29 checks passed: setup +3.25 ps at SS, hold +2.0 ps at FF, no slew pin over the limit, IR 0.567% VDD and 0.541% VSS against 0.6%, routing, DRC and LVS clean.
-- The engine build `b6` passes every check of the sign-off command except its two `tool:` rows: **SIGNOFF OPEN** in `signoff-23` with 27 checks passed and only ir and drc open (flow of commit `472ee64` on the route of `b4`). Setup is +0.9 ps at SS, hold +3.3 ps at FF, no pin is over its slew or capacitance limit, and clocks, routing, LVS and levels pass. The electrical repair now runs on the global route, ahead of detailed routing (`eelec-2`): tie cells per group of the TAP's set pins, buffers beside the partitions' far inputs and a slew margin for the estimate, so the 35 slew pins of `signoff-20` are gone.
+- The engine build `b6` passes every check of the sign-off command except its two `tool:` rows: **SIGNOFF OPEN** in `signoff-23` with 27 checks passed and only ir and drc open (flow of commit `7597da8`, on the route of `b4`). Setup is +0.9 ps at SS, hold +3.3 ps at FF, no pin is over its slew or capacitance limit, and clocks, routing, LVS and levels pass. The electrical repair now runs on the global route, ahead of detailed routing (`eelec-2`): tie cells per group of the TAP's set pins, buffers beside the partitions' far inputs and a slew margin for the estimate, so the 35 slew pins of `signoff-20` are gone.
 - Two of the project's own checks fail on `b6` (`own-12`). The engine's clock tree ends 104.5 ps after its first sink at SS against 100 ps, because the electrical stage's second global route lengthened one clock gate's output net, and flat timing reads one crossing out of partition 1 at -0.2 ps of hold at FF, which the engine's session reads at +19.3 ps through the partition's view (`ehold-1`). Scan shift, BIST, SLVT share and the engine's own IR check pass, the last at 1.725% VDD and 1.767% VSS after the grid ECO joined the corner M9 straps (`irjoin-1`).
 - The earlier build `b2` (`signoff-20`, `own-9`) passes flat timing and skew through the hierarchy but keeps 35 slew pins. A build that moved the electrical edits ahead of the one global route of `6_2_grt_repair` stopped on routing congestion (`eelec-3`).
 
@@ -19,11 +19,11 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure and caus
 |---|---|---|---|
 | Setup, partition, SS | slack at least 0 | +3.25 ps in `func` and `bist` (`resp_ready` into `pending[4]`), +7.2 ps in `shift` | `signoff-17`, `fc3c94a` |
 | Hold, partition | slack at least 0 | +2.0 ps at FF | `signoff-17`, `fc3c94a` |
-| Setup, engine, SS | slack at least 0 | +0.9 ps in `func` and `bist`, +22.0 ps in `shift` by the partition views; flat +0.9 ps in `func` and `bist`, +19.0 ps in `shift`; crossings +21.8 ps | `signoff-23`, `own-12`, `472ee64` |
-| Hold, engine | slack at least 0 | +3.3 ps at FF by the views; flat **-0.2 ps** at FF (partition 1 `resp_code[124]` into the egress) | `signoff-23`, `own-12`, `472ee64` |
+| Setup, engine, SS | slack at least 0 | +0.9 ps in `func` and `bist`, +22.0 ps in `shift` by the partition views; flat +0.9 ps in `func` and `bist`, +19.0 ps in `shift`; crossings +21.8 ps | `signoff-23`, `own-12`, `7597da8` |
+| Hold, engine | slack at least 0 | +3.3 ps at FF by the views; flat **-0.2 ps** at FF (partition 1 `resp_code[124]` into the egress) | `signoff-23`, `own-12`, `7597da8` |
 | Static IR at virus power, partition | 0.6% | 0.567% VDD, 0.541% VSS (53.7 mW) | `signoff-17`, `fc3c94a` |
 | Static IR at virus power, engine | 1.8% | own check 1.725% VDD, 1.767% VSS; the command reads 2.031% and 2.414% (its `tool:` row) | `own-12`, `signoff-23` |
-| Clock skew | 80 ps in a partition, 100 ps through the hierarchy | partition 70.4 ps at SS, 56.0 ps at FF (own script); engine's own sinks **104.5 ps** at SS, 62.3 ps at FF; through the hierarchy **104.5 ps** at SS, 79.4 ps at FF (flat timing) | `own-12`, `472ee64` |
+| Clock skew | 80 ps in a partition, 100 ps through the hierarchy | partition 70.4 ps at SS, 56.0 ps at FF (own script); engine's own sinks **104.5 ps** at SS, 62.3 ps at FF; through the hierarchy **104.5 ps** at SS, 79.4 ps at FF (flat timing) | `own-12`, `7597da8` |
 | Slew | 320 ps | partition 0 pins (worst 282.5 ps); engine 0 pins (sign-off electrical passes) | `signoff-17`, `signoff-23` |
 | Routing and DRC, engine | no violations | router 0; sign-off routing passes; DRC only the 1,011 M4.W.3 markers of its `tool:` row | `signoff-23` |
 | Partition codes per cycle, sorted / clustered / random | 8.0 / 8.0 / 6.0 | 8.0 / 8.0 / 6.352 | `signoff-17` |
