@@ -379,6 +379,15 @@ insertion-delay: $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(foreach corner,$
 	  grep '^delay:' $(OWN)/insertion_delay/$$corner.log; \
 	done
 
+# Earliest against latest arrival at the partition's outputs, which sets the
+# early derate of the partition's view in the engine's constraints
+.PHONY: view-min-ratio
+view-min-ratio: $(LIB_STAMP) $(GATHER)/6_final.odb $(GATHER)/6_final.spef scripts/view_min_ratio.tcl
+	@mkdir -p $(OWN)/view_min_ratio
+	RATIO_ODB=$(GATHER)/6_final.odb RATIO_SPEF=$(GATHER)/6_final.spef RATIO_CORNER=FF RATIO_SDC=$(GATHER_SDC) RATIO_OUT=$(OWN)/view_min_ratio/FF.txt \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/view_min_ratio.tcl > $(OWN)/view_min_ratio/FF.log 2>&1 || { grep -E '^FAIL|Error' $(OWN)/view_min_ratio/FF.log; exit 1; }
+	@grep -E '^ratio' $(OWN)/view_min_ratio/FF.log
+
 # IR maps of the virus vector from a whole sign-off run (doc/img/ir)
 ir-maps: ir-maps-gather ir-maps-engine
 # One colour scale a level for every map, before and after each grid change:

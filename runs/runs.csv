@@ -120,3 +120,4 @@ eelec-3,23c7c2e (b5),dice_engine,"engine build b5: tie cells and partition pin b
 ehold-1,7597da8 (b6),dice_engine,"engine build b6: b4 up to 6_5_vt_setup, then the hold step at a 5 ps margin, setup check, grid, final and GDS at 8 threads",0.9,0.0,2.7,,,,,"148 cells slower for hold (2 undone by the setup check); the crossing from partition 1 resp_code[124] reads +19.3 ps in the engine's session through the view and -0.2 ps flat, so the margin did not reach it"
 signoff-23,7597da8 (b6),dice_engine,"sign-off of the b6 engine (ehold-1) on the signoff-17 partition, 8 jobs, from the checkout",0.9,0.0,3.3,,1011 M4.W.3 (tool row),13313,82655,"SIGNOFF OPEN: 27 passed; open only ir (tool row, 2.031%/2.414%) and drc (tool row); lock, electrical, slack, clocks, routing, LVS, levels pass; power 282.92 mW"
 own-12,7597da8 (b6),both,own checks on the databases of signoff-17 and signoff-23,0.9,,-0.2,,,,,"flat timing FAIL: skew 104.5 ps SS, hold -0.2 ps FF (same crossing as own-11); skew script FAIL 104.5 ps; scan 38 chains, BIST pass; SLVT 4.20%; engine IR own PASS 1.725%/1.767%"
+viewmin-1,working tree on 2a7f3e7,dice_gather,"earliest against latest arrival at the partition's 148 timed outputs at FF, routed partition of signoff-17 (make view-min-ratio)",,,,,,,,"earliest over latest 0.848 to 0.868 (resp_mask[3] lowest); the view's arc is the latest path with the late derate (resp_code[124]: 263.5 ps against an earliest path of 223.1 ps), so the engine's hold read it 19.5 ps optimistic; the engine's constraints give the view arcs an early derate of 0.84"

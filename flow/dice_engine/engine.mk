@@ -154,13 +154,17 @@ $(ENGINE)/6_2_grt_repair.odb: $(ENGINE)/6_2_grt.odb flow/scripts/grt_repair.tcl 
 # margin alone two table inputs of partition 0 stayed over the view's 80 ps,
 # 101 and 103 um from their drivers (eelec-1), so every partition input
 # more than 60 um from its driver gets a buffer 3 um outside the partition.
+# The stage keeps the global routes of 6_2_grt_repair and routes only the
+# nets that it changes (GRT_KEEP_ROUTES): a full global route here detoured
+# the accumulator's gated clock net and set the clock skew at 104.5 ps
+# (own-12).
 ENGINE_TIE_MAX_FANOUT = 16
 ENGINE_ELECTRICAL_SLEW_MARGIN = 25
 ENGINE_PARTITION_PIN_ENV = GRT_PARTITION_PIN_SPAN_UM=60 GRT_PARTITION_PIN_OFFSET_UM=3 GRT_PARTITION_PIN_BUFFER=BUFx4f_ASAP7_75t_L
 $(ENGINE)/6_2_electrical.odb: $(ENGINE)/6_2_grt_repair.odb flow/scripts/grt_electrical.tcl flow/scripts/tie_split.tcl flow/scripts/grt_route.tcl flow/scripts/grt_close.tcl flow/scripts/shift.tcl flow/dice_engine/partition_blockage.tcl $(ENGINE_OPEN_CTS)
 	@echo "electrical repair on the global route: dice_engine"
 	$(ENGINE_BACK_ENV) VIEWS=$(ENGINE_CTS_VIEWS) TIE_MAX_FANOUT=$(ENGINE_TIE_MAX_FANOUT) GRT_ELECTRICAL_SLEW_MARGIN=$(ENGINE_ELECTRICAL_SLEW_MARGIN) $(ENGINE_PARTITION_PIN_ENV) \
-	  GRT_ELECTRICAL_ROUNDS=2 STAGE_IN=6_2_grt_repair STAGE_OUT=6_2_electrical $(OPENROAD) flow/scripts/grt_electrical.tcl 2>&1 | tee $(ENGINE)/logs/6_2_electrical.log
+	  GRT_ELECTRICAL_ROUNDS=2 GRT_KEEP_ROUTES=1 STAGE_IN=6_2_grt_repair STAGE_OUT=6_2_electrical $(OPENROAD) flow/scripts/grt_electrical.tcl 2>&1 | tee $(ENGINE)/logs/6_2_electrical.log
 
 # The engine's last router violations sit in stubborn tiles that the later
 # iterations (2 to 4 minutes each) do not clear: from the fifth to the

@@ -58,6 +58,44 @@ proc electrical_repair {label} {
     electrical_counts "after $label"
 }
 
+# Keep the global routes of the stage in and route only the nets that this
+# stage changes. A full global route here gave the clock gate of
+# u_remap.accumulator a detour of 2 x 21 um on M5 to its first buffer
+# (6.4 fF in the stage in, 12.5 fF after), which set the engine's clock
+# skew at 104.5 ps against 100 ps (eelec-1, eelec-2, own-12). The routes
+# come back from the guides that the stage in saved in its database, on
+# the grid that flow/scripts/grt_route.tcl sets up; the placer is set up
+# first, since buffers put in during an incremental route are legalized at
+# once.
+set keep_routes [expr {[info exists ::env(GRT_KEEP_ROUTES)] && $::env(GRT_KEEP_ROUTES)}]
+if {$keep_routes} {
+    if {[info exists ::env(PRE_GRT_TCL)]} {
+        source $::env(PRE_GRT_TCL)
+    }
+    foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+        if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+            incr unrouted
+        }
+    }
+    if {$unrouted > 0} {
+        error "electrical: $unrouted nets of the stage in have no global route to keep"
+    }
+    estimate_parasitics -global_routing
+    puts [format "grt: WNS %.1f ps, hold WNS %.1f ps on the kept routes" [sta::worst_slack -max] [sta::worst_slack -min]]
+    set incremental_args {}
+    if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
+        set incremental_args [list -allow_congestion]
+    }
+    detailed_placement
+    global_route -start_incremental
+}
+
 # Split the tie nets, then place the new tie cells among held cells
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -128,8 +166,21 @@ foreach inst $held {
 grt_mark "tie nets split"
 
 # Route globally, then repair slew and capacitance on the routes
-source flow/scripts/grt_route.tcl
-set incremental_args [lrange $congestion_args 2 end]
+if {$keep_routes} {
+    global_route -end_incremental {*}$incremental_args -congestion_report_file $reports/electrical_congestion_edits.rpt
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getTermCount] > 1 && [llength [$net getGuides]] == 0} {
+            incr unrouted
+        }
+    }
+    if {$unrouted > 0} {
+        error "electrical: $unrouted nets have no global route after the incremental route"
+    }
+} else {
+    source flow/scripts/grt_route.tcl
+    set incremental_args [lrange $congestion_args 2 end]
+}
 grt_mark "global route done"
 estimate_parasitics -global_routing
 electrical_counts "before repair"
