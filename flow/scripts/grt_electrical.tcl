@@ -66,7 +66,7 @@ proc electrical_repair {label} {
 # come back from the guides that the stage in saved in its database, on
 # the grid that flow/scripts/grt_route.tcl sets up; the placer is set up
 # first, since buffers put in during an incremental route are legalized at
-# once.
+# once (without it insert_buffer crashed in the placer).
 set keep_routes [expr {[info exists ::env(GRT_KEEP_ROUTES)] && $::env(GRT_KEEP_ROUTES)}]
 if {$keep_routes} {
     if {[info exists ::env(PRE_GRT_TCL)]} {
@@ -86,8 +86,12 @@ if {$keep_routes} {
     if {$unrouted > 0} {
         error "electrical: $unrouted nets of the stage in have no global route to keep"
     }
-    estimate_parasitics -global_routing
-    puts [format "grt: WNS %.1f ps, hold WNS %.1f ps on the kept routes" [sta::worst_slack -max] [sta::worst_slack -min]]
+    # Load the routes without estimating parasitics from them: the tie
+    # split below edits the database directly, and a later insert_buffer
+    # stops on the parasitics that the edit leaves invalid (EST-0104)
+    if {![grt::have_routes]} {
+        error "electrical: the global routes of the stage in did not load"
+    }
     set incremental_args {}
     if {[info exists ::env(GRT_ALLOW_CONGESTION)]} {
         set incremental_args [list -allow_congestion]
