@@ -121,3 +121,5 @@ ehold-1,7597da8 (b6),dice_engine,"engine build b6: b4 up to 6_5_vt_setup, then t
 signoff-23,7597da8 (b6),dice_engine,"sign-off of the b6 engine (ehold-1) on the signoff-17 partition, 8 jobs, from the checkout",0.9,0.0,3.3,,1011 M4.W.3 (tool row),13313,82655,"SIGNOFF OPEN: 27 passed; open only ir (tool row, 2.031%/2.414%) and drc (tool row); lock, electrical, slack, clocks, routing, LVS, levels pass; power 282.92 mW"
 own-12,7597da8 (b6),both,own checks on the databases of signoff-17 and signoff-23,0.9,,-0.2,,,,,"flat timing FAIL: skew 104.5 ps SS, hold -0.2 ps FF (same crossing as own-11); skew script FAIL 104.5 ps; scan 38 chains, BIST pass; SLVT 4.20%; engine IR own PASS 1.725%/1.767%"
 viewmin-1,working tree on 2a7f3e7,dice_gather,"earliest against latest arrival at the partition's 148 timed outputs at FF, routed partition of signoff-17 (make view-min-ratio)",,,,,,,,"earliest over latest 0.848 to 0.868 (resp_mask[3] lowest); the view's arc is the latest path with the late derate (resp_code[124]: 263.5 ps against an earliest path of 223.1 ps), so the engine's hold read it 19.5 ps optimistic; the engine's constraints give the view arcs an early derate of 0.84"
+eelec-4,e160263 (b7),dice_engine,"engine build b7: b2 up to 6_2_grt_repair, then the electrical stage on the kept global routes with the view arcs at an early derate of 0.84 for hold, route, clock, VT, grid, final and GDS at 12 threads",3.1,0.0,5.0,0,0,13295,,"edits routed in 2 s, no overflow; 779 hold buffers; global route -3.7 ps, hold +10.0 ps; detailed route 0 violations in 35 min 40 s at 27.6 GB; flat timing (own-13) hold +2.6 ps at FF, crossings +11.7 ps; engine sinks 77.6 ps at SS; through the hierarchy 101.7 ps at SS (partition 2 pin 5.8 ps after partition 3)"
+signoff-24,e160263 (b7),dice_engine,"sign-off of the b7 engine (eelec-4) on the signoff-17 partition, 8 jobs, from the checkout",3.1,0.0,5.0,,1011 M4.W.3 (tool row),13295,,"SIGNOFF OPEN: 27 passed; open only ir (tool row, 2.031%/2.415%) and drc (tool row); shift setup +22.5 ps; power 283.02 mW"

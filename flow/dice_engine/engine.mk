@@ -186,17 +186,21 @@ $(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/
 # median), and the first are two hash code SRAMs (633 and 640 ps). Clock
 # cells whose every sink comes more than 50 ps after the median take the
 # fast flavour, and drivers whose every sink comes more than 35 ps before it
-# the slow one. Then each partition's clock pin comes to within 6 ps of the
+# the slow one. Then each partition's clock pin comes close to the
 # earliest partition pin, its own delay chain taking the fast flavour cell
 # by cell from the pin up: in flat timing partition 0's pin came 23.5 ps
 # after partition 3's, and its latest sink set the skew through the
 # hierarchy at 116.4 ps against 100 ps (own-7). Within 5 ps, partition 1's
 # pin moved two cells and a crossing out of it missed hold at FF by 0.4 ps
-# in flat timing (eskew-1). No wire changes, so the stage keeps the route's
-# SPEF.
+# in flat timing (eskew-1), so 6 ps held until b7. With the electrical stage keeping the routes
+# (b7), the engine's own sinks spread 77.6 ps, but partition 2's latest sink,
+# 5.8 ps behind partition 3's pin, set the skew through the hierarchy at
+# 101.7 ps against the engine's first sink (own-13), so the pins come to
+# within 2 ps; the crossings out of the partitions keep 11.7 ps of hold at FF
+# in flat timing. No wire changes, so the stage keeps the route's SPEF.
 $(ENGINE)/6_4_clock.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco_inplace.tcl flow/scripts/eco_clock_vt.tcl $(ENGINE_OPEN)
 	@echo "clock threshold voltages: dice_engine"
-	$(ENGINE_BACK_ENV) CORNERS=SS ECO_CLOCK_VT_CLOCK=core_clk ECO_CLOCK_VT_LATE_PS=50 ECO_CLOCK_VT_EARLY_PS=35 ECO_CLOCK_VT_PARTITION_PS=6 \
+	$(ENGINE_BACK_ENV) CORNERS=SS ECO_CLOCK_VT_CLOCK=core_clk ECO_CLOCK_VT_LATE_PS=50 ECO_CLOCK_VT_EARLY_PS=35 ECO_CLOCK_VT_PARTITION_PS=2 \
 	  SPEF_IN=6_3_route STAGE_IN=6_3_route STAGE_OUT=6_4_clock $(OPENROAD) flow/scripts/eco_inplace.tcl 2>&1 | tee $(ENGINE)/logs/6_4_clock.log
 $(ENGINE)/6_4_clock.spef: $(ENGINE)/6_4_clock.odb $(ENGINE)/6_3_route.spef
 	cp $(ENGINE)/6_3_route.spef $@
