@@ -361,8 +361,12 @@ partition cycle model are described in the Models document and pass in
        of hold at FF, with the partitions' clock pins within 6 ps of each
        other (``eskew-1``); hold out of them had failed by 2.0 ps at FF in
        ``own-6``. Open again on the engines with the electrical stage: the
-       crossing from partition 1's ``resp_code[124]`` reads -0.2 ps of hold
-       at FF flat and +19.3 ps through the view (``own-11``, ``own-12``)
+       crossing from partition 1's ``resp_code[124]`` read -0.2 ps of hold
+       at FF flat and +19.3 ps through the view (``own-11``, ``own-12``),
+       since the view's one arc is the latest derated path (``viewmin-1``).
+       Passed again in ``own-14``: with the views' arcs at an early derate
+       of 0.84 for hold in the engine's constraints, crossings +11.0 ps of
+       setup at SS and +12.4 ps of hold at FF
    * - G2
      - The view's minimum clock tree path (240.7 ps at SS) is an early
        arrival, 8.8 ps before the partition's earliest late arrival
@@ -379,7 +383,10 @@ partition cycle model are described in the Models document and pass in
      - passed: 98.3 ps through the hierarchy at SS and 94.5 ps at FF in
        flat timing (``own-9``). Open again on the engines with the
        electrical stage: 104.5 ps at SS, set by the engine's own tail
-       (``own-11``, ``own-12``, ``eelec-2``)
+       (``own-11``, ``own-12``, ``eelec-2``). Passed again in ``own-14``:
+       97.6 ps at SS and 95.5 ps at FF, with the electrical stage keeping
+       the global routes (``eelec-4``) and the partitions' pins within
+       2 ps at SS (``eclock-3``)
    * - G3
      - The 99th-percentile target adds 1,824 delay buffers and 16.6% of
        clock power (10.07 to 11.73 mW at SS, about 2.2 mW at the virus

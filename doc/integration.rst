@@ -10,17 +10,16 @@ document. This document gives what you need to place, connect, time and
 power the block.
 
 Figures that will change with the next build name the run that made them.
-The engine's figures come from the sign-off run ``signoff-23`` and the own
-checks ``own-12`` on the engine build ``b6``, and from ``own-11`` on ``b4``,
-which has the same route and clock tree. The partition's come from
-``signoff-17``. The free M6 heights were measured in ``eintegration-1`` and drawn again
-from the GDS of ``b6`` with the same result.
+The engine's figures come from the sign-off run ``signoff-25`` and the own
+checks ``own-14`` on the engine build ``b8``. The partition's come from
+``signoff-17``. The free M6 heights were measured in ``eintegration-1`` and
+drawn again from the GDS of ``b8`` with the same result.
 
 .. image:: img/dice_engine_floorplan.png
    :width: 800
    :alt: Engine floorplan from its GDS, with cell density, SRAMs, channels and M6 bands
 
-The picture is drawn from the GDS of the engine that ``signoff-23`` judged,
+The picture is drawn from the GDS of the engine that ``signoff-25`` judged,
 by ``make engine-floorplan-image``. The M6 bands in it are the heights at
 which the GDS holds no M6 shape anywhere between the west and east edges.
 
@@ -207,10 +206,10 @@ Insertion delay
 The insertion delay is measured on the final database with its extracted
 wires, in one STA session per corner, with the functional constraints and
 their derates and with propagated clocks (``make insertion-delay``, run
-``own-11`` on the ``b4`` engine). The mean is taken midway between the
+``own-14`` on the ``b8`` engine). The mean is taken midway between the
 early and late arrival at each of the engine's 17,498 ``core_clk``
 flip-flops. It is the point from which the port budgets count, and sign-off
-reports the same mean (``signoff-22``). The range runs from the earliest
+reports the same mean (``signoff-25``). The range runs from the earliest
 early arrival to the latest late arrival. The partitions' registers are
 timed through their Liberty views, which add a clock tree path of 256.0 to
 339.1 ps at SS, 198.2 to 261.7 ps at TT and 163.3 to 221.6 ps at FF to the
@@ -224,33 +223,33 @@ arrival at the partition's pin.
      - TT
      - FF
    * - ``core_clk`` mean at the engine's flip-flops
-     - 643.5
-     - 483.1
-     - 393.4
+     - 632.3
+     - 473.5
+     - 384.6
    * - ``core_clk`` range at the engine's flip-flops
-     - 567.2 to 755.7
-     - 426.3 to 561.3
-     - 347.7 to 454.9
+     - 562.4 to 722.0
+     - 421.7 to 543.5
+     - 341.3 to 447.2
    * - ``core_clk`` at the partitions' clock pins
-     - 330.7 to 389.1
-     - 246.8 to 290.7
-     - 201.1 to 237.9
+     - 329.7 to 385.1
+     - 247.6 to 297.0
+     - 201.7 to 249.9
    * - ``core_clk`` at the partitions' registers, through their views
-     - 586.7 to 728.1
-     - 445.1 to 552.5
-     - 364.4 to 459.5
+     - 585.6 to 724.2
+     - 445.8 to 558.8
+     - 365.0 to 471.5
    * - ``core_clk`` at the nine engine SRAMs
-     - 563.6 to 676.7
-     - 421.0 to 508.9
-     - 341.7 to 415.2
+     - 557.4 to 674.0
+     - 416.3 to 506.5
+     - 337.9 to 412.7
    * - ``tck`` mean at the 112 TCK-side registers
-     - 424.3
-     - 321.1
-     - 263.3
+     - 420.2
+     - 317.2
+     - 259.5
    * - ``tck`` range
-     - 290.3 to 490.0
-     - 222.5 to 369.3
-     - 185.7 to 301.7
+     - 285.3 to 487.1
+     - 218.0 to 366.4
+     - 181.3 to 298.6
 
 Six of the TCK-side registers sit behind a clock inverter and take the
 falling edge of ``tck``. Their delay counts from that edge.
@@ -337,8 +336,8 @@ timed into 2 fF on ``in_ready``, 4 fF on the egress outputs and 10 fF on
 the reset on ``in_ready`` and ``out_valid`` and by ``test_mode`` on
 ``scan_out``. In ``func`` and ``bist`` you hold ``test_mode``, ``scan_en``
 and ``scan_in`` at 0, which is how the constraints time those modes. At the
-ports ``signoff-23`` measures +268.8 ps of output setup slack at SS and
-+37.2 ps of output hold slack at FF.
+ports ``signoff-25`` measures +260.5 ps of output setup slack at SS and
++34.3 ps of output hold slack at FF.
 
 Resets
 ------
@@ -419,7 +418,9 @@ until done is 1, about 20.5 us after the core sees the request. The fail map
 read in that capture is valid only if no core reset was asserted after the
 request. You write 0 to BIST_CTRL and send a configuration packet to resume.
 On the final netlists a run through the TAP was done after 25,248 core cycles
-with a clear fail map (``own-12``).
+with a clear fail map, and with one bit stuck in every bank, in the remap
+buffer or in bank 5 of partition 2 alone the fail map named exactly those
+macros (``own-14``).
 
 Scan
 ----
@@ -447,7 +448,7 @@ after a scan test you apply both resets at their minimum lengths.
 The partitions' chains reach the partition from ``scan_in`` and leave it
 through the gate that forces ``scan_out`` to 0, with buffers but no engine
 flip-flop between. A full load takes 2,916 shift cycles (29.2 us). All 38
-chains shifted through on the final netlists (``own-12``).
+chains shifted through on the final netlists (``own-14``).
 
 Power
 -----
@@ -477,22 +478,22 @@ budget, and the engine's analysis holds the landings at the ideal supply.
      - Value
      - Run
    * - Power at the virus vector, TT
-     - 282.9 mW, of which about 51 mW in each partition
-     - ``signoff-23``, ``signoff-17``
+     - 283.0 mW, of which about 51 mW in each partition
+     - ``signoff-25``, ``signoff-17``
    * - Current per rail at 0.7 V
      - 404 mA (505 mA at 1.25 times the power)
-     - ``signoff-23``
+     - ``signoff-25``
    * - Mean current per bump at the virus vector
      - 23.8 mA per VDD bump, 22.5 mA per VSS bump
-     - ``signoff-23``
+     - ``signoff-25``
    * - Power density
      - 2.6 W/mm2
-     - ``signoff-23``
+     - ``signoff-25``
    * - Static drop of the engine's grid, limit 1.8%
-     - 1.725% VDD, 1.767% VSS by the project's own check, worst at
+     - 1.726% VDD, 1.767% VSS by the project's own check, worst at
        partition 1's south-east corner (275.0, 2.0) um; the command reads
-       2.031% and 2.414% (a fault of the command)
-     - ``own-12``, ``signoff-23``
+       2.031% and 2.415% (a fault of the command)
+     - ``own-14``, ``signoff-25``
    * - Static drop of a partition's grid, limit 0.6%
      - 0.567% VDD, 0.541% VSS
      - ``signoff-17``
@@ -540,9 +541,10 @@ Every target takes ``BUILD`` (default ``build``) and writes below it.
 
 The Liberty view was timed against flat timing of the whole hierarchy at
 the engine's ports, with the engine's own ``func`` constraints around both
-(``make view-compare``, run ``vcompare-2``). At SS the view reads the inputs
-3.4 to 27.6 ps worse for setup and the outputs up to 9.2 ps better. Two
-inputs matter, because the view reads them late where flat timing passes:
+(``make view-compare``, run ``vcompare-3`` on ``b8``). At SS the view reads
+most inputs 3 to 28 ps worse for setup and the outputs up to 9.2 ps better
+(0.2 ps worse at most). Two inputs matter, because the view reads them late
+where flat timing passes:
 
 .. list-table::
    :header-rows: 1
@@ -551,15 +553,19 @@ inputs matter, because the view reads them late where flat timing passes:
      - Flat setup slack (ps)
      - View setup slack (ps)
    * - ``out_ready``
-     - +5.1
-     - -12.0
+     - +8.7
+     - -8.4
    * - ``in_valid``
-     - +15.7
-     - +0.6
+     - +15.5
+     - +0.3
 
-At FF the view reads hold 5.1 to 12.9 ps better at the inputs and 11.5 to
+At FF the view reads hold 5.1 to 13.0 ps better at the inputs and 11.4 to
 19.1 ps better at the outputs, because its clock-to-output arc follows the
-late path, so keep that much hold margin on paths out of the engine. When
+late path with the late derate, so keep that much hold margin on paths out
+of the engine. The engine reads its own partitions' views the same way and
+gives their arcs an early derate of 0.84 for hold (Specification, Clock
+trees); the same factor on the engine view's arcs covers the
+outputs' 19.1 ps. When
 you source the engine's constraints around the view, note that they take
 the view's own clock pin (about 46 ps at SS) as their reference register,
 so every budget starts several hundred ps early. Count the budgets from the
@@ -595,12 +601,11 @@ The following rest on estimates.
   power is left out.
 * The SRAMs have no layout, so DRC and LVS take them as their LEF pins.
 
-The engine is not signed off. On the engine build ``b6`` every check of the
+The engine is not signed off. On the engine build ``b8`` every check of the
 sign-off command passes except ir and drc, whose figures are faults of the
-command (``signoff-23``). The project's own IR check reads 1.725% of VDD and
-1.767% of VSS, within the engine's 1.8% share. Two own checks fail
-(``own-12``). The engine's clock tree ends 104.5 ps after its first sink at
-SS against the 100 ps allowed through the hierarchy, and flat timing reads
-one crossing out of partition 1 at -0.2 ps of hold at FF. The second item
-affects you only through the engine's own timing. Each open item is listed
-with its figure in ``signoff/pending``.
+command (``signoff-25``). The project's own IR check reads 1.726% of VDD and
+1.767% of VSS, within the engine's 1.8% share, and every own check passes
+(``own-14``): flat timing through the hierarchy, with 97.6 ps of skew at SS
+and 95.5 ps at FF against 100 ps, scan, BIST and the stuck-bit cases. The
+two faults of the command are listed with their figures in
+``signoff/pending``.

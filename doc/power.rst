@@ -192,7 +192,9 @@ scale and their tables are no longer kept.
 Open
 ----
 
-The engine's share is met by the own check on ``b4`` (1.725% and 1.767%),
+The engine's share is met by the own check on ``b4`` (1.725% and 1.767%)
+and on the final engine ``b8`` (1.726% and 1.767%, ``own-14``, the same grid
+as ``b4``, whose maps above stand for it),
 and the partition's by ``signoff-17`` (0.567% and 0.541%). Together they
 take 2.29% and 2.31% of the 2.4% total at the virus power. The command's
 own engine figure stays a ``tool:`` row.

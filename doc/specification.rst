@@ -867,13 +867,28 @@ driver, since the view allows 80 ps there. It then repairs slew with a 25%
 margin, because the global route estimate read the long table crossings
 23% faster than the extracted route, with ``test_mode`` and ``scan_en``
 free, runs two timing rounds without buffer removal, and repairs slew once
-more (``eelec-2``). The stage routes the whole design globally again, and
-that route lengthened one clock gate's output net, so the engine's clock
-tree now ends 104.5 ps after its first sink at SS (pending row ``skew``).
-The engine's hold step keeps 5 ps of margin. Flat timing still reads one
-crossing out of partition 1 at -0.2 ps of hold at FF, which the engine's
-session reads at +19.3 ps through the partition's view (pending row
-``flat-timing``).
+more (``eelec-2``). The stage keeps the global routes of
+``6_2_grt_repair`` and routes only the nets that it changes: a full global
+route there had lengthened one clock gate's output net from 6.4 to 12.5 fF
+and ended the engine's clock tree 104.5 ps after its first sink at SS
+(``eelec-2``, ``own-12``); with the kept routes the engine's own sinks
+spread 77.6 ps (``eelec-4``). The clock stage then brings each partition's
+clock pin to within 2 ps of the earliest partition pin at SS, since the
+partitions' latest sinks against the engine's first one set the skew
+through the hierarchy (97.6 ps at SS and 95.5 ps at FF in flat timing,
+``eclock-3``, ``own-14``).
+
+Each partition's view has one arc per output, written from the latest path
+with the late derate, while the earliest path is 0.848 to 0.868 of it at FF
+(``viewmin-1``). With the engine's early derate of 0.95 on that arc, the
+engine read hold at the crossings out of the partitions up to 19.5 ps
+optimistic, and flat timing found one at -0.2 ps (``own-12``). The engine's
+constraints therefore give the views' arcs an early derate of 0.84, under
+the lowest ratio, so the hold repair on the global route pads those
+crossings; flat timing reads the worst crossing out of a partition at
++22.7 ps of hold at FF (``own-14``). Setup keeps the late derate on top of
+the view's own, the pessimistic side. The engine's hold step keeps 5 ps of
+margin.
 
 The tree builder puts a non-default rule (double spacing) on every net of
 its trees, the balancing step's delay chains included. Global routing keeps

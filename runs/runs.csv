@@ -123,3 +123,8 @@ own-12,7597da8 (b6),both,own checks on the databases of signoff-17 and signoff-2
 viewmin-1,working tree on 2a7f3e7,dice_gather,"earliest against latest arrival at the partition's 148 timed outputs at FF, routed partition of signoff-17 (make view-min-ratio)",,,,,,,,"earliest over latest 0.848 to 0.868 (resp_mask[3] lowest); the view's arc is the latest path with the late derate (resp_code[124]: 263.5 ps against an earliest path of 223.1 ps), so the engine's hold read it 19.5 ps optimistic; the engine's constraints give the view arcs an early derate of 0.84"
 eelec-4,e160263 (b7),dice_engine,"engine build b7: b2 up to 6_2_grt_repair, then the electrical stage on the kept global routes with the view arcs at an early derate of 0.84 for hold, route, clock, VT, grid, final and GDS at 12 threads",3.1,0.0,5.0,0,0,13295,,"edits routed in 2 s, no overflow; 779 hold buffers; global route -3.7 ps, hold +10.0 ps; detailed route 0 violations in 35 min 40 s at 27.6 GB; flat timing (own-13) hold +2.6 ps at FF, crossings +11.7 ps; engine sinks 77.6 ps at SS; through the hierarchy 101.7 ps at SS (partition 2 pin 5.8 ps after partition 3)"
 signoff-24,e160263 (b7),dice_engine,"sign-off of the b7 engine (eelec-4) on the signoff-17 partition, 8 jobs, from the checkout",3.1,0.0,5.0,,1011 M4.W.3 (tool row),13295,,"SIGNOFF OPEN: 27 passed; open only ir (tool row, 2.031%/2.415%) and drc (tool row); shift setup +22.5 ps; power 283.02 mW"
+own-13,e160263 (b7),both,"flat timing, scan shift and BIST on the databases of signoff-17 and signoff-24 (skew, layout and engine IR not run)",3.1,,2.6,,,,,"flat timing FAIL on skew through the hierarchy 101.7 ps at SS (partition 2 latest 746.1 ps against the engine's first sink 644.4 ps); engine sinks 77.6 ps; setup +3.1 ps, hold +2.6 ps FF, crossings hold +11.7 ps; scan 38 chains and BIST pass; a make without the build folder named rewrote the partition's 4_pdn, 5_place and 6_1_cts databases and was stopped"
+eclock-3,9999ed2 (b8),dice_engine,"engine build b8: the b7 route with the partitions' clock pins within 2 ps of the earliest at SS (was 6 ps), then VT, grid, final and GDS at 6 threads",3.0,0.0,5.0,,0,,,"pins 382.8 to 385.0 ps at SS (b7: 383.5 to 389.4 ps); 737 setup swaps, 12 cells slower for hold; flat timing (own-14) 97.6 ps through the hierarchy at SS and 95.5 ps at FF, crossings setup +11.0 ps"
+vcompare-3,9999ed2 (b8),dice_engine,"engine hand-off views of the b8 database timed against flat timing at the ports (make engine-views view-compare)",,,,,,,,"func at SS: out_ready view -8.4 ps against flat +8.7 ps, in_valid +0.3 against +15.5 ps; inputs view less flat -27.6 to +537.5 ps, outputs -0.2 to +9.2 ps; hold at FF inputs +5.1 to +13.0 ps and outputs +11.4 to +19.1 ps optimistic"
+signoff-25,9999ed2 (b8),dice_engine,"sign-off of the b8 engine (eclock-3) on the signoff-17 partition, 8 jobs, from the checkout",3.0,0.0,5.0,,1011 M4.W.3 (tool row),13295,,"SIGNOFF OPEN: 27 passed; open only ir (tool row, 2.031%/2.415%) and drc (tool row); lock, electrical, slack, clocks, routing, LVS, levels pass; shift setup +22.5 ps; power 283.03 mW"
+own-14,9999ed2 (b8),both,"own checks on the databases of signoff-17 and signoff-25 (flat timing, skew, layout, scan shift, BIST and its stuck-bit cases, SLVT share, insertion delay, engine IR)",3.1,,2.6,,,,,"all PASS: flat setup +3.1 ps SS, shift +16.6 ps, hold +2.6 ps FF, crossings +11.0 ps setup and +12.4 ps hold; skew through the hierarchy 97.6 ps SS and 95.5 ps FF, engine sinks 77.6 ps; scan 38 chains, BIST and 3 stuck-bit cases; SLVT 2.06% and 4.37%; engine IR own 1.726%/1.767%; insertion delay mean 632.3/473.5/384.6 ps"
