@@ -50,7 +50,7 @@ The other pictures are in [doc/img/](doc/img): the routed partition, the routed 
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels in one lane beside the partition's flow through placement in another, `signoff run --early` on both levels, the four-state reset check, the floorplan check and the fault cases of the project's own checks. `make signoff` builds both levels to GDS and runs the whole sign-off of each; `make own-checks` runs scan shift, BIST through the TAP, utilization and outline, clock skew, flat timing and the engine's own IR check on the final databases; `make engine-views` and `make gather-views` write the hand-off views; `make ir-maps` draws the IR maps of a sign-off run.
+`make ci` is what `.ci/run` calls. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels in one lane beside the partition's flow through placement in another, `signoff run --early` on both levels, the four-state reset check, the floorplan check and the fault cases of the project's own checks. `make signoff` builds both levels to GDS and runs the whole sign-off of each; `make own-checks` runs scan shift, BIST through the TAP, utilization and outline, clock skew, flat timing and the engine's own IR check on the final databases; `make engine-views` and `make gather-views` write the hand-off views, and `make view-compare` times the engine's view against flat timing at its ports; `make view-min-ratio` measures the partition's earliest against latest output arrival, which sets the early derate of the partition's view in the engine's constraints; `make ir-maps` draws the IR maps of a sign-off run.
 
 ## Tools
 
