@@ -92,7 +92,21 @@ if {$mode ne ""} {
     source $::env(SDC)
     set sdc $views/dice_engine_$mode.sdc
     write_sdc -no_timestamp $sdc
-    puts "views: wrote $sdc"
+
+    # Name the partition's view by cell alone: the session's library is the
+    # slow corner's, and an FF session that reads dice_gather_SS would drop
+    # the view's hold derate with only a warning
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {\{dice_gather_[A-Z]+/dice_gather\}} $text {{*/dice_gather}} text]
+    if {$count == 0 || [regexp {dice_gather_[A-Z]+/} $text]} {
+        error "views: $sdc has no derate on the partition's view, or still names a corner's partition library"
+    }
+    set channel [open $sdc w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "views: wrote $sdc, the partition's view named by cell in $count places"
     exit
 }
 
