@@ -11,8 +11,11 @@ run records against the plan. Findings G1 to G5 come from a review of the
 engine's clock alignment through the hierarchy (run ``eclock-2``), in which
 the tree-stage databases before and after the change were timed at SS and FF
 in sessions of one corner, with placement parasitics and the partition views
-that the trial used. Every fix is part of the Specification, except
-where a row says otherwise.
+that the trial used. Findings H1 to H6 come from a review of the closure
+changes of the engine builds ``b7`` and ``b8`` (the electrical stage on kept
+global routes, the views' hold derate and the partitions' pins within 2 ps),
+in which each claim was tried in sessions on the ``b2`` and ``b8`` databases.
+Every fix is part of the Specification, except where a row says otherwise.
 
 Each row names the run that covers it. A row stays open, with its figure,
 until that run meets its limit. Engine and partition runs are those of the
@@ -423,3 +426,73 @@ partition cycle model are described in the Models document and pass in
        taken up with the next routed engine.
      - ``flow/scripts/balance.tcl``
      - passed for the settings, the rest open
+   * - H1
+     - The engine's hand-off constraints named the partition's view as
+       ``dice_gather_SS/dice_gather``, the library of the session that wrote
+       them. Read at FF, that name matched nothing, and the views' hold
+       derate dropped with a warning (``resp_code[124]`` at 250.6 ps in
+       place of 221.6 ps).
+     - serious
+     - The view writer names the view by cell (``*/dice_gather``) and stops
+       when no derate is named. A session at FF with the rewritten name
+       applies it (221.6 ps).
+     - ``flow/dice_engine/engine_views.tcl``, the mode constraints of ``b8``
+     - passed
+   * - H2
+     - The electrical stage loaded the kept routes before it opened the
+       incremental route, and the router's usage is set up afresh when the
+       window opens, so the stage's edits were routed on a grid with no
+       demand (0 of 5,374,375 resources against 1,573,474 when the routes
+       load inside the window). ``b7`` and ``b8`` were routed so, and their
+       detailed routes end with 0 violations.
+     - serious
+     - Loading the routes inside the window counts their demand (29.3%,
+       494 overflowed tracks with the edits), but the first hold repair
+       then stopped on a router fault (GRT-0183, heap underflow in 3D maze
+       routing) in ``eelec-5``, so the stage still loads them ahead of the
+       window. A fix needs the router's fault cleared or the stage's repairs
+       routed without it.
+     - ``eelec-5``
+     - open
+   * - H3
+     - The placer ran before the incremental route opened, so a cell that
+       it moved would have kept its old route.
+     - minor
+     - The placer moved no cell in ``b7``. It moves into the window with
+       the fix of H2.
+     - ``eelec-4``
+     - open
+   * - H4
+     - The kept routes have run only on the ``b2`` stage in, built before
+       the global route's current settings, and the stage has not run from
+       an empty build folder. A stage in without a route on every net stops
+       the stage.
+     - minor
+     - A build from an empty folder decides it.
+     - release run
+     - open
+   * - H5
+     - ``scripts/view_min_ratio.tcl`` divides by its own latest arrival,
+       about 4% above the view's arc, and runs at FF only. At SS it reads
+       0.830 to 0.867, under the 0.84 derate on 68 outputs; against the
+       view's own arcs the lowest ratio is 0.861 at SS, 0.874 at TT and 0.877
+       at FF, so the derate holds at every corner. The eight scan outputs
+       are left untimed.
+     - minor
+     - The derate stays at 0.84. The script should divide by the view's
+       arc at the measured load and run every corner.
+     - ``viewmin-1`` and the review's sessions (not kept)
+     - open for the script
+   * - H6
+     - The partitions' pins are aligned at SS only, and at FF partition
+       0's latest register comes 18.6 ps after partition 3's, so the skew
+       through the hierarchy keeps 2.4 ps at SS and 4.5 ps at FF. Flat
+       timing at TT, outside the own checks, read 93.7 ps of skew and
+       +8.4 ps of hold in ``func``. The engine's SS and FF sessions warn
+       of 28 arcs (STA-1111) of the RVT FF library's XOR, XNOR and half
+       adder cells, which the sessions of one corner do not read.
+     - minor
+     - Aligning each partition's latest register at both corners is left
+       for a later build.
+     - ``own-14``
+     - passed, margins thin

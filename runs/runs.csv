@@ -129,3 +129,4 @@ vcompare-3,9999ed2 (b8),dice_engine,"engine hand-off views of the b8 database ti
 signoff-25,9999ed2 (b8),dice_engine,"sign-off of the b8 engine (eclock-3) on the signoff-17 partition, 8 jobs, from the checkout",3.0,0.0,5.0,,1011 M4.W.3 (tool row),13295,,"SIGNOFF OPEN: 27 passed; open only ir (tool row, 2.031%/2.415%) and drc (tool row); lock, electrical, slack, clocks, routing, LVS, levels pass; shift setup +22.5 ps; power 283.03 mW"
 own-14,9999ed2 (b8),both,"own checks on the databases of signoff-17 and signoff-25 (flat timing, skew, layout, scan shift, BIST and its stuck-bit cases, SLVT share, insertion delay, engine IR)",3.1,,2.6,,,,,"all PASS: flat setup +3.1 ps SS, shift +16.6 ps, hold +2.6 ps FF, crossings +11.0 ps setup and +12.4 ps hold; skew through the hierarchy 97.6 ps SS and 95.5 ps FF, engine sinks 77.6 ps; scan 38 chains, BIST and 3 stuck-bit cases; SLVT 2.06% and 4.37%; engine IR own 1.726%/1.767%; insertion delay mean 632.3/473.5/384.6 ps"
 crossing-2,101453f (b8),both,"crossings between the engine and the partitions timed by the views and flat, SS and FF in func, on the databases of signoff-17 and signoff-25 (scripts/crossing_table.tcl)",,,,,,,,"0 crossings pass by the view and fail flat; out of the partitions the view reads hold 8.8 to 68.0 ps worse than flat at FF (resp_code[124] was 19.5 ps better before the derate); into the partitions hold up to 2.9 ps better by the view at FF and 24.8 ps at SS (flat worst 12.4 ps and 103.0 ps); setup at SS 5.8 ps or more worse by the view"
+eelec-5,working tree on 636733a (b9),dice_engine,"electrical stage from the b2 stage in with the incremental route opened before the kept routes load (usage counted), 12 threads",-29.8,,-18.8,494,,,,"edits routed with 29.31% demand and 494 overflowed tracks; the first hold repair stopped on GRT-0183 (heap underflow in 3D maze routing); change not kept"
