@@ -382,11 +382,15 @@ insertion-delay: $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(foreach corner,$
 # Earliest against latest arrival at the partition's outputs, which sets the
 # early derate of the partition's view in the engine's constraints
 .PHONY: view-min-ratio
-view-min-ratio: $(LIB_STAMP) $(GATHER)/6_final.odb $(GATHER)/6_final.spef scripts/view_min_ratio.tcl
+view-min-ratio: $(LIB_STAMP) $(GATHER)/6_final.odb $(GATHER)/6_final.spef scripts/view_min_ratio.tcl $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEWS)/dice_gather_$(corner).lib)
 	@mkdir -p $(OWN)/view_min_ratio
-	RATIO_ODB=$(GATHER)/6_final.odb RATIO_SPEF=$(GATHER)/6_final.spef RATIO_CORNER=FF RATIO_SDC=$(GATHER_SDC) RATIO_OUT=$(OWN)/view_min_ratio/FF.txt \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/view_min_ratio.tcl > $(OWN)/view_min_ratio/FF.log 2>&1 || { grep -E '^FAIL|Error' $(OWN)/view_min_ratio/FF.log; exit 1; }
-	@grep -E '^ratio' $(OWN)/view_min_ratio/FF.log
+	@for corner in $(VIEW_CORNERS); do \
+	  RATIO_ODB=$(GATHER)/6_final.odb RATIO_SPEF=$(GATHER)/6_final.spef RATIO_CORNER=$$corner RATIO_SDC=$(GATHER_SDC) \
+	    RATIO_VIEW=$(ENGINE_VIEWS)/dice_gather_$$corner.lib RATIO_OUT=$(OWN)/view_min_ratio/$$corner.txt \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/view_min_ratio.tcl > $(OWN)/view_min_ratio/$$corner.log 2>&1 \
+	    || { grep -E '^FAIL|Error' $(OWN)/view_min_ratio/$$corner.log; exit 1; }; \
+	  grep -E '^ratio' $(OWN)/view_min_ratio/$$corner.log; \
+	done
 
 # IR maps of the virus vector from a whole sign-off run (doc/img/ir)
 ir-maps: ir-maps-gather ir-maps-engine

@@ -479,10 +479,12 @@ partition cycle model are described in the Models document and pass in
        at FF, so the derate holds at every corner. The eight scan outputs
        are left untimed.
      - minor
-     - The derate stays at 0.84. The script should divide by the view's
-       arc at the measured load and run every corner.
-     - ``viewmin-1`` and the review's sessions (not kept)
-     - open for the script
+     - The derate stays at 0.84. The script divides by the view's arc at
+       the measured load and runs every corner: 0.861 at SS, 0.874 at TT
+       and 0.877 at FF. The scan outputs are timed in ``shift`` only and
+       stay outside the measurement.
+     - ``viewmin-2``
+     - passed
    * - H6
      - The partitions' pins are aligned at SS only, and at FF partition
        0's latest register comes 18.6 ps after partition 3's, so the skew

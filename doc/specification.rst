@@ -879,8 +879,8 @@ through the hierarchy (97.6 ps at SS and 95.5 ps at FF in flat timing,
 ``eclock-3``, ``own-14``).
 
 Each partition's view has one arc per output, written from the latest path
-with the late derate, while the earliest path is 0.848 to 0.868 of it at FF
-(``viewmin-1``). With the engine's early derate of 0.95 on that arc, the
+with the late derate, while the earliest path is 0.861 to 0.914 of that arc
+over the 148 outputs at SS, TT and FF (``viewmin-2``). With the engine's early derate of 0.95 on that arc, the
 engine read hold at the crossings out of the partitions up to 19.5 ps
 optimistic, and flat timing found one at -0.2 ps (``own-12``). The engine's
 constraints therefore give the views' arcs an early derate of 0.84, under

@@ -32,12 +32,13 @@ set_timing_derate -cell_delay -early 0.90 $macros
 set_timing_derate -cell_delay -late 1.10 $macros
 
 # Each partition's view has one arc per output, written from the partition's
-# latest path with its late derate, while its earliest path at FF is 0.848
-# to 0.868 of that over the 148 outputs (run viewmin-1). The early derate of
-# 0.95 on that arc read hold at the crossings out of the partitions up to
-# 19.5 ps optimistic against flat timing (own-11, ehold-1), so the views'
-# arcs take 0.84 for hold. Setup keeps the late derate on top of the view's
-# own, which is the pessimistic side. Flat timing has no such view.
+# latest path with its late derate, while its earliest path is 0.861 to
+# 0.914 of that arc over the 148 outputs at SS, TT and FF (runs viewmin-1
+# and viewmin-2). The early derate of 0.95 on that arc read hold at the
+# crossings out of the partitions up to 19.5 ps optimistic against flat
+# timing (own-11, ehold-1), so the views' arcs take 0.84 for hold. Setup
+# keeps the late derate on top of the view's own, which is the pessimistic
+# side. Flat timing has no such view.
 set partition_views [get_lib_cells -quiet */dice_gather]
 if {[llength $partition_views] > 0} {
     set_timing_derate -cell_delay -early 0.84 $partition_views
