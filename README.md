@@ -11,7 +11,7 @@ Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator,
 - The partition's whole run `signoff-17` (flow of commit `fc3c94a`) is **SIGNOFF PASS** with 29 checks passed: setup +3.25 ps at SS, hold +2.0 ps at FF, no slew pin over the limit, IR 0.567% VDD and 0.541% VSS against 0.6%, routing, DRC and LVS clean.
 - The engine build `b8` (flow of commit `9999ed2`) passes every check of the sign-off command except its two `tool:` rows: **SIGNOFF OPEN** in `signoff-25` with 27 checks passed and only ir and drc open. Setup is +3.0 ps at SS, hold +5.0 ps at FF, no pin is over its slew or capacitance limit, and clocks, routing, LVS and levels pass.
 - Every own check passes on `b8` (`own-14`): flat timing through the hierarchy (setup +3.1 ps at SS, hold +2.6 ps at FF, crossings +11.0 ps setup and +12.4 ps hold), skew through the hierarchy 97.6 ps at SS and 95.5 ps at FF against 100 ps, the engine's own sinks 77.6 ps, scan shift through the 38 chains, BIST with a clear fail map and the three stuck-bit cases named, SLVT share and the engine's own IR check.
-- What closed them: the electrical stage keeps the global routes of the stage before it and routes only its own edits (`eelec-4`), since its full global route had detoured one clock gate's net and set the skew at 104.5 ps; the engine's constraints read the partitions' view arcs at an early derate of 0.84 for hold, since the view's one arc is the latest path and the earliest is 0.848 of it (`viewmin-1`); and the clock stage brings the partitions' pins to within 2 ps of each other (`eclock-3`).
+- What closed them: the electrical stage keeps the global routes of the stage before it and routes only its own edits (`eelec-4`), since its full global route had detoured one clock gate's net and set the skew at 104.5 ps; the engine's constraints read the partitions' view arcs at an early derate of 0.84 for hold, since the view's one arc is the latest path and the earliest arrival is 0.861 of it or more at every corner (`viewmin-1`, `viewmin-2`); and the clock stage brings the partitions' pins to within 2 ps of each other (`eclock-3`).
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure and cause.
 
