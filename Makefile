@@ -332,9 +332,23 @@ early-gather: $(GATHER)/5_place.odb
 early-engine: $(ENGINE)/1_synth.v
 	signoff run -j $(THREADS) signoff/dice_engine.toml --early $(ENGINE)/1_synth.v --out $(BUILD)/signoff-ci/dice_engine-early
 
-# Whole sign-off of both levels from the routed databases
+# Whole sign-off of both levels, from an empty build folder if need be: both
+# levels to GDS, with the partition's sign-off beside the engine's last
+# stages (-k, so that a failing partition run does not stop the engine's
+# build), then the engine's sign-off, whose levels check reads the
+# partition's run, then the own checks and the hand-off figures. Its status
+# fails when any part fails. Each part is a file target or a phony whose
+# recipe reruns, so a make stopped part-way goes on from the last finished
+# stage when started again in the same build folder.
 SIGNOFF_OUT = $(BUILD)/signoff
-signoff: signoff-gather signoff-engine
+.PHONY: handoff
+handoff: gather-views engine-views insertion-delay view-min-ratio crossing-table view-compare ir-maps ir-entry gather-image engine-image engine-floorplan-image
+signoff:
+	@status=0; \
+	$(MAKE) -k signoff-gather engine-final || status=1; \
+	$(MAKE) signoff-engine || status=1; \
+	$(MAKE) -k own-checks handoff || status=1; \
+	echo "signoff: make status $$status"; exit $$status
 signoff-gather: gather-final gather-views
 	signoff run -j $(THREADS) signoff/dice_gather.toml --record --out $(SIGNOFF_OUT)/dice_gather
 signoff-engine: engine-final
