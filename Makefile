@@ -4,6 +4,14 @@ include flow/config.mk
 export
 unexport json_files json_macros
 
+# Tracked sources carry the dates of their content, so that a checkout laid
+# anew rebuilds only the stages whose inputs' content changed
+# (scripts/source_dates.py)
+ifeq ($(MAKELEVEL),0)
+$(info $(shell python3 scripts/source_dates.py $(BUILD)))
+$(if $(filter 0,$(.SHELLSTATUS)),,$(error source dates: scripts/source_dates.py failed))
+endif
+
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:

@@ -451,7 +451,13 @@ partition cycle model are described in the Models document and pass in
        then stopped on a router fault (GRT-0183, heap underflow in 3D maze
        routing) in ``eelec-5``, so the stage still loads them ahead of the
        window. A fix needs the router's fault cleared or the stage's repairs
-       routed without it.
+       routed without it. The kept routes already carry overflow: each of
+       the three incremental routes of ``6_2_grt_repair`` ended with
+       congestion (GRT-0115) and left it to detailed routing, so the edits
+       meet full edges when the demand is counted. The fault is a known one
+       of the installed router (26Q2): its maintainers' change "grt: recover
+       edge instead of failing on maze3D" (September 2026) keeps the edge's
+       old route and goes on, and is later than the installed version.
      - ``eelec-5``
      - open
    * - H3
