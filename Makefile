@@ -328,6 +328,11 @@ xprop-fault: $(GATHER)/1_synth.v
 # SLVT share of the placed partition
 slvt: $(GATHER)/5_place.odb
 	SLVT_ODB=$(GATHER)/5_place.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+# The share on the final databases of both levels
+.PHONY: slvt-final
+slvt-final: $(GATHER)/6_final.odb $(ENGINE)/6_final.odb
+	SLVT_ODB=$(GATHER)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+	SLVT_ODB=$(ENGINE)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
 
 # The SLVT check must fail on an all-SLVT database
 slvt-fault: $(GATHER)/5_place.odb
@@ -364,7 +369,7 @@ signoff-engine: engine-final
 
 # Own checks on the final netlists and databases
 OWN = $(BUILD)/own-checks
-own-checks: scan-shift bist-tap layout skew flat-timing engine-ir-own
+own-checks: scan-shift bist-tap bist-tap-fault layout skew flat-timing engine-ir-own slvt-final xprop
 own-faults: scan-shift-fault bist-tap-fault layout-fault skew-fault flat-timing-fault engine-ir-own-fault
 
 scan-shift: $(GATHER)/6_final.v $(ENGINE)/6_final.v
