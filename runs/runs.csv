@@ -131,3 +131,4 @@ own-14,9999ed2 (b8),both,"own checks on the databases of signoff-17 and signoff-
 crossing-2,101453f (b8),both,"crossings between the engine and the partitions timed by the views and flat, SS and FF in func, on the databases of signoff-17 and signoff-25 (scripts/crossing_table.tcl)",,,,,,,,"0 crossings pass by the view and fail flat; out of the partitions the view reads hold 8.8 to 68.0 ps worse than flat at FF (resp_code[124] was 19.5 ps better before the derate); into the partitions hold up to 2.9 ps better by the view at FF and 24.8 ps at SS (flat worst 12.4 ps and 103.0 ps); setup at SS 5.8 ps or more worse by the view"
 eelec-5,working tree on 636733a (b9),dice_engine,"electrical stage from the b2 stage in with the incremental route opened before the kept routes load (usage counted), 12 threads",-29.8,,-18.8,494,,,,"edits routed with 29.31% demand and 494 overflowed tracks; the first hold repair stopped on GRT-0183 (heap underflow in 3D maze routing); change not kept"
 viewmin-2,working tree on cd2bff3,dice_gather,"earliest arrival over the view's own clock-to-output arc at 3 fF, SS, TT and FF, routed partition of signoff-17 (make view-min-ratio)",,,,,,,,"0.861 to 0.904 at SS, 0.874 to 0.909 at TT, 0.877 to 0.914 at FF; the engine's 0.84 stays under each; earliest over the script's own latest reads from 0.830 at SS"
+signoff-26,c839137 (partition of signoff-17),dice_gather,"release bars (signoff run --release) on the partition of signoff-17, 4 jobs",3.25,0.0,2.0,0,0,5406,39293,"SIGNOFF PASS: 30 passed, not applicable frozen, antenna, rebuilt, levels; 17 min; the engine is not run under the release bars while its two tool rows are open"
