@@ -474,9 +474,12 @@ partition cycle model are described in the Models document and pass in
        an empty build folder. A stage in without a route on every net stops
        the stage.
      - minor
-     - A build from an empty folder decides it.
-     - release run
-     - open
+     - A build from an empty folder decides it. In ``release-1`` the
+       stage ran from an empty folder on the routes of its own
+       6_2_grt_repair: every net had a route to keep, 4 partition pins were
+       buffered and the slew violators went from 8 to 0.
+     - ``release-1``
+     - passed for the stage; the rest of the run open
    * - H5
      - ``scripts/view_min_ratio.tcl`` divides by its own latest arrival,
        about 4% above the view's arc, and runs at FF only. At SS it reads

@@ -1,0 +1,71 @@
+Release run of both levels from an empty build folder
+=====================================================
+
+Run ``release-1`` is ``make -j2 signoff THREADS=6`` in a fresh clone of the
+repository, with ``build`` linked to an empty folder: both levels from
+synthesis to GDS, the partition's sign-off, the engine's sign-off, the own
+checks and the hand-off figures, at six threads a stage and two stages side
+by side.
+
+How it ran
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start (UTC, 2026-12-26)
+     - Commit
+     - What happened
+   * - 02:39:42
+     - ``3562430``
+     - From the empty folder. The partition's stages up to its placement, the
+       engine's synthesis and the engine's stages up to its clock tree gave
+       databases byte-identical to those of the ``signoff-17`` partition and
+       the ``b2`` engine; the partition's global and detailed routes
+       repeated ``signoff-17``'s figures (184 overflowed tiles, 22,411
+       violations after the first iteration, 0 after the last; 362,251 um
+       of wire and 554,850 vias). The engine's global route (6_2_grt) ended
+       at WNS -172.4 ps, TNS -4,771 ps, hold -15.2 ps (``b2``: -134.1 ps,
+       -691.4 ps, -15.3 ps). At 06:22 the engine's global route timing
+       rounds (6_2_grt_repair) stopped at the first move of round 1's setup
+       repair: ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum
+       allowed. (132, 393) usage=65535 limit=3300``, an edge usage that ran
+       below zero in the router. The partition's chain went on.
+   * - 06:58:06
+     - ``3562430``
+     - The first start was stopped by hand during the partition's wire stage
+       (6_7_wire, which began again), so that the engine's chain would run
+       beside the partition's instead of after it, and the same command
+       started again on the same folder. The engine's 6_2_grt_repair stopped again on the
+       same error at the same edge and the same move. In a scratch folder,
+       the same round with ``-skip_buffer_removal`` on its setup repair ran
+       to the end of setup repair (-42.5 ps, 51 buffers) and on into hold
+       repair; without it, but with ``-verbose`` and the routes written out
+       first, it passed the first move too, so the fault depends on more
+       than the move.
+   * - 07:13:40
+     - ``d700792``
+     - Commit ``d700792`` keeps the buffers in the setup repair of the
+       engine's timing rounds (``flow/scripts/grt_repair.tcl``, the only
+       flow file that changed; the others are the README, the design review,
+       the runs and ``scripts/source_dates.py``). The clone was brought to
+       it with ``git pull``, which rewrites only the changed files, and the
+       same command went on from the partition's wire stage and the
+       engine's 6_2_grt_repair; no earlier stage's inputs changed. Round 1
+       passed the first move and the setup repair. The three rounds ended at
+       WNS -42.8 ps, TNS -59.9 ps and hold +10.0 ps at 07:46 (``b2``: -4.1 ps,
+       -4.1 ps, +10.0 ps); the worst path runs from the ingress's
+       ``next_table_left[9]`` into the enable of clock gate ``_72609_``, the
+       gate that the clock stage 6_4_clock lifted on ``b2``, and only two
+       more gates' enables miss (-15.0 and -2.2 ps). The electrical stage
+       (6_2_electrical) then ran on the kept routes from this folder without
+       error: 4 partition pins buffered (three table inputs of partition 0 at
+       72.6 to 81.9 um from their drivers and partition 1's ``scan_en``), the
+       tie nets split, 8 slew violators to 0 with ``test_mode`` and
+       ``scan_en`` live, and WNS -42.8 ps, hold +10.0 ps after its rounds at
+       07:55. Detailed routing began at 07:55.
+
+So the release run is one ``make signoff`` from an empty folder, run in
+three starts of the same command over two commits, not a single start on
+one commit. Every stage before the engine's 6_2_grt_repair ran once, on
+``3562430``, whose flow inputs for those stages equal ``d700792``'s.

@@ -41,7 +41,7 @@ Open, with what each needs:
 - The sign-off command's engine IR and M4.W.3 checks are faulty (the `tool:` rows in the pending list); the project's own IR check and the partition's own DRC run stand in. Until the command passes them, the engine is not signed off.
 - Thin margins on `b8`: skew through the hierarchy has 2.4 ps to spare at SS and 4.5 ps at FF, where partition 0's latest register comes 18.6 ps after partition 3's, because the clock stage aligns the partitions' pins at SS only; setup has 3.0 ps at SS.
 - The electrical stage routes its own edits and repair buffers globally without the kept routes' demand, because the routes load before the incremental route opens; loading them inside it stopped the first hold repair on a router fault (`eelec-5`, design review H2). `b8`'s detailed route still ends with 0 violations.
-- No release run: `make signoff` has not run from an empty build folder on one commit for both levels. It takes longer than a working session (about five hours for the engine alone), and the electrical stage's kept routes and the views' hold derate have run only on the `b2` placement and clock tree, not from an empty folder.
+- The release run `release-1` ([runs/release-1.rst](runs/release-1.rst)) is under way and not yet recorded: `make signoff` from an empty build folder, started on commit `3562430`. The partition's stages repeated `signoff-17`'s databases and route figures; the engine's global route timing rounds stopped twice on a router fault (GRT-0228, an edge usage below zero), which commit `d700792` avoids by keeping buffers in those rounds' setup repair, and the same command went on from there on the same folder. Every figure in this README still comes from `signoff-17`, `signoff-25` and `own-14`, not from the release run.
 
 The other pictures are in [doc/img/](doc/img): the routed partition, the routed engine of `signoff-16` and the IR maps.
 
