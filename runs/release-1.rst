@@ -69,3 +69,43 @@ So the release run is one ``make signoff`` from an empty folder, run in
 three starts of the same command over two commits, not a single start on
 one commit. Every stage before the engine's 6_2_grt_repair ran once, on
 ``3562430``, whose flow inputs for those stages equal ``d700792``'s.
+
+The partition
+-------------
+
+From its ECO stage on, the partition differs from ``signoff-17``'s: the
+stage reads the extracted wires ahead of the constraints since ``6881d3d``,
+so it began at WNS -53.5 ps where ``signoff-17``'s build read -68.4 ps, and
+its final database and GDS are new. Its final stage finished at 08:24, its
+views at 08:33, and its whole sign-off, recorded, at 08:48 (about 15
+minutes at 6 jobs, beside the engine's detailed route)::
+
+    SIGNOFF PASS dice_gather: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-17``
+     - ``release-1``
+   * - setup at SS (``func`` and ``bist`` / ``shift``)
+     - +3.25 ps / +7.2 ps
+     - +2.42 ps / +8.77 ps (``resp_ready`` into ``pending[4]``)
+   * - hold at FF
+     - +2.0 ps
+     - +2.46 ps
+   * - slew pins over 320 ps at SS, worst
+     - 0, 282.5 ps
+     - 0, 272.1 ps
+   * - IR at the virus vector, VDD / VSS
+     - 0.567% / 0.541%
+     - 0.567% / 0.541%
+   * - power at the virus vector
+     - 53.67 mW
+     - 53.65 mW
+   * - placed cells, wire
+     - 39,293, 363,420 um
+     - 39,299, 362,928 um
+
+The run's ``--record`` rewrote the partition's rows of ``runs/signoff.csv``
+with these figures.
