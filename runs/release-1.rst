@@ -109,3 +109,33 @@ minutes at 6 jobs, beside the engine's detailed route)::
 
 The run's ``--record`` rewrote the partition's rows of ``runs/signoff.csv``
 with these figures.
+
+The engine
+----------
+
+The detailed route (6_3_route) ran from 07:55 to 09:08 at six threads:
+24,705, 4,268, 2,959, 102 and 0 violations after its five iterations,
+907,453 um of wire and 884,927 vias, peak 25.3 GB. The clock stage
+(6_4_clock) found the sinks at 642.1 to 862.2 ps at SS, swapped 69 clock
+cells to 654.5 to 796.4 ps, brought the partitions' pins to 380.3 to
+382.0 ps, and moved setup from -65.0 ps to -37.6 ps. The threshold-voltage
+stage swapped 1,020 cells (four rounds and the launch round) to -11.5 ps,
+TNS -16.8 ps, and left hold at +5.2 ps at FF with 6 cells slower; grid,
+final and GDS followed by 09:21. The engine's sign-off began at 09:21.
+
+Its ``slack`` check fails at SS in ``func`` and ``bist``::
+
+    fail setup/func/SS: -0.01152 ns (at least 0), u_ingress.next_table_left[8]_reg/QN to _72609_/ENA; 2 of 37917 endpoints miss, by 0.01677 ns in all
+
+The path is a clock gating check. The launching register sits behind the
+ingress's clock gate ``_72607_`` and six balancing buffers
+(``delaybuf_78`` to ``delaybuf_83``) and is clocked at 740.6 ps; the gate
+``_72609_`` that it enables hangs two buffers below leaf
+``clkbuf_leaf_1`` and is clocked at 378.2 ps. So 362 ps of the 909 ps
+period go to the clock before the enable logic (eleven cells, 522 ps, all
+but the gate already at SLVT) starts. On ``b2`` the same gate's enable
+passed after the clock stage; here the tree from the empty folder clocks
+the gate earlier against its launching registers than on ``b2``. Fixing it
+at its cause means clocking that gate later (a deeper tap, or its own
+delay cells) or its launching registers earlier; that needs a new clock
+stage and the stages after it, which did not fit in this session.
