@@ -132,8 +132,9 @@ ingress's clock gate ``_72607_`` and six balancing buffers
 (``delaybuf_78`` to ``delaybuf_83``) and is clocked at 740.6 ps; the gate
 ``_72609_`` that it enables hangs two buffers below leaf
 ``clkbuf_leaf_1`` and is clocked at 378.2 ps. So 362 ps of the 909 ps
-period go to the clock before the enable logic (eleven cells, 522 ps, all
-but the gate already at SLVT) starts. On ``b2`` the same gate's enable
+period go to the clock before the enable logic starts: 72 ps from the
+register's clock to its output, then twelve cells, all already at SLVT, in
+450 ps. On ``b2`` the same gate's enable
 passed after the clock stage; here the tree from the empty folder clocks
 the gate earlier against its launching registers than on ``b2``. Fixing it
 at its cause means clocking that gate later (a deeper tap, or its own
