@@ -140,3 +140,16 @@ the gate earlier against its launching registers than on ``b2``. Fixing it
 at its cause means clocking that gate later (a deeper tap, or its own
 delay cells) or its launching registers earlier; that needs a new clock
 stage and the stages after it, which did not fit in this session.
+
+A probe on the final database in a session of one corner (SS, extracted
+wires read first, as sign-off reads them) reads the same -11.5 ps. Giving
+the gate's two delay buffers (``clock_gate_delay_1_7411786`` and
+``clock_gate_delay_2_6811957``, BUFx4 at LVT) the RVT flavour in place
+lifts the gate's clock by about 13 ps and takes its enable to +1.8 ps, but
+the gate clocks partition 0's table word registers
+(``g_gather[0].table_word``), whose crossings into partition 0 then miss by
+5.2 ps (``table_word[160]`` into ``tbl_data[160]``). So the gate's clock
+has about 20 ps of room between its enable and its own registers'
+crossings, and a fix must take it from the enable's side (its launching
+registers under gate ``_72607_`` and buffers ``delaybuf_78`` to
+``delaybuf_83``) or from both; the probe changed nothing in the build.
