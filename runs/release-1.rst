@@ -148,8 +148,8 @@ the gate's two delay buffers (``clock_gate_delay_1_7411786`` and
 lifts the gate's clock by about 13 ps and takes its enable to +1.8 ps, but
 the gate clocks partition 0's table word registers
 (``g_gather[0].table_word``), whose crossings into partition 0 then miss by
-5.2 ps (``table_word[160]`` into ``tbl_data[160]``). So the gate's clock
-has about 20 ps of room between its enable and its own registers'
-crossings, and a fix must take it from the enable's side (its launching
+5.2 ps (``table_word[160]`` into ``tbl_data[160]``). So the enable needs at
+least 11.5 ps more on the gate's clock while its own registers' crossings
+allow about 8 ps, and a fix must take the rest from the enable's side (its launching
 registers under gate ``_72607_`` and buffers ``delaybuf_78`` to
 ``delaybuf_83``) or from both; the probe changed nothing in the build.
