@@ -134,22 +134,28 @@ ingress's clock gate ``_72607_`` and six balancing buffers
 ``clkbuf_leaf_1`` and is clocked at 378.2 ps. So 362 ps of the 909 ps
 period go to the clock before the enable logic starts: 72 ps from the
 register's clock to its output, then twelve cells, all already at SLVT, in
-450 ps. On ``b2`` the same gate's enable
-passed after the clock stage; here the tree from the empty folder clocks
-the gate earlier against its launching registers than on ``b2``. Fixing it
+450 ps. On ``b8`` the same enable passes
+at +16.2 ps: there the launching register is clocked at 698.9 ps and the
+gate at 371.6 ps (327 ps apart), so the release engine's tree clocks the
+launching register 41.7 ps later and the gate 6.6 ps later. Fixing it
 at its cause means clocking that gate later (a deeper tap, or its own
 delay cells) or its launching registers earlier; that needs a new clock
 stage and the stages after it, which did not fit in this session.
 
-A probe on the final database in a session of one corner (SS, extracted
-wires read first, as sign-off reads them) reads the same -11.5 ps. Giving
-the gate's two delay buffers (``clock_gate_delay_1_7411786`` and
-``clock_gate_delay_2_6811957``, BUFx4 at LVT) the RVT flavour in place
-lifts the gate's clock by about 13 ps and takes its enable to +1.8 ps, but
-the gate clocks partition 0's table word registers
-(``g_gather[0].table_word``), whose crossings into partition 0 then miss by
-5.2 ps (``table_word[160]`` into ``tbl_data[160]``). So the enable needs at
-least 11.5 ps more on the gate's clock while its own registers' crossings
-allow about 8 ps, and a fix must take the rest from the enable's side (its launching
-registers under gate ``_72607_`` and buffers ``delaybuf_78`` to
-``delaybuf_83``) or from both; the probe changed nothing in the build.
+The second endpoint that misses is a crossing into partition 0,
+``g_gather[0].table_word[160]`` into ``tbl_data[160]``, at -5.2 ps (the
+two add up to the check's 16.77 ps). On ``b8`` the same crossing has
++83.1 ps, so this one comes from the new placement or route of that net,
+not from the clock.
+
+Two probes on the final database in sessions of one corner (extracted
+wires read first, as sign-off reads them; nothing written back) read the
+same -11.5 ps and -5.2 ps at SS. Giving the gate's two delay buffers
+(``clock_gate_delay_1_7411786`` and ``clock_gate_delay_2_6811957``, BUFx4
+at LVT) the RVT flavour lifts the gate's clock by about 13 ps and takes its
+enable to +1.8 ps. Giving the launching side's six balancing buffers
+(``delaybuf_78`` to ``delaybuf_83``, BUFx16f at LVT) the SLVT flavour
+clocks ``next_table_left[8]`` 19.8 ps earlier at SS (5.1 ps at FF) and
+takes the enable to +8.3 ps, with hold at FF going from +5.2 to +5.6 ps.
+Neither touches the crossing at -5.2 ps, which needs a fix of its own
+(its engine-side cells, or the table word's launch).
