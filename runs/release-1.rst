@@ -145,8 +145,11 @@ stage and the stages after it, which did not fit in this session.
 The second endpoint that misses is a crossing into partition 0,
 ``g_gather[0].table_word[160]`` into ``tbl_data[160]``, at -5.2 ps (the
 two add up to the check's 16.77 ps). On ``b8`` the same crossing has
-+83.1 ps, so this one comes from the new placement or route of that net,
-not from the clock.
++83.1 ps, so this one comes from the net, not from the clock: the
+placement is ``b2``'s, and the path runs from the register's output through
+fifteen buffers (most of them long-wire repair buffers, ``wire*``) and an
+inverter to the partition's pin, 575 ps in all. This build's timing rounds
+kept their buffers (``d700792``), which may be why; that is not checked.
 
 Two probes on the final database in sessions of one corner (extracted
 wires read first, as sign-off reads them; nothing written back) read the
