@@ -147,8 +147,9 @@ The second endpoint that misses is a crossing into partition 0,
 two add up to the check's 16.77 ps). On ``b8`` the same crossing has
 +83.1 ps, so this one comes from the net, not from the clock: the
 placement is ``b2``'s, and the path runs from the register's output through
-fifteen buffers (most of them long-wire repair buffers, ``wire*``) and an
-inverter to the partition's pin, 575 ps in all. This build's timing rounds
+fourteen buffers (thirteen long-wire repair buffers, ``wire*``, and one
+``max_length`` buffer) and an
+inverter to the partition's pin, 575 ps from its clock pin. This build's timing rounds
 kept their buffers (``d700792``), which may be why; that is not checked.
 
 Two probes on the final database in sessions of one corner (extracted
