@@ -163,3 +163,17 @@ clocks ``next_table_left[8]`` 19.8 ps earlier at SS (5.1 ps at FF) and
 takes the enable to +8.3 ps, with hold at FF going from +5.2 to +5.6 ps.
 Neither touches the crossing at -5.2 ps, which needs a fix of its own
 (its engine-side cells, or the table word's launch).
+
+The engine's sign-off ran from 09:21 to 10:13 at 6 jobs beside the
+partition's second sign-off of the make (its first part reruns that phony
+target) and gave::
+
+    SIGNOFF FAIL dice_engine (not signed off): 26 passed; failed: slack; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup -11.52 ps at SS in ``func`` and ``bist`` (the two endpoints above),
++25.8 ps in ``shift``; hold +5.2 ps at FF; electrical, clocks, routing,
+LVS, levels (the partition's run passes on the same GDS and RTL) and the
+rest pass; 282.96 mW at the virus vector; the two ``tool:`` rows read as
+before (IR 2.03% on VDD and 2.414% on VSS, 1,011 M4.W.3 markers). The make
+went on with the own checks at 10:13; the end of the session stops it, and
+their results are not part of this record.

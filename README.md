@@ -41,7 +41,7 @@ Open, with what each needs:
 - The sign-off command's engine IR and M4.W.3 checks are faulty (the `tool:` rows in the pending list); the project's own IR check and the partition's own DRC run stand in. Until the command passes them, the engine is not signed off.
 - Thin margins on `b8`: skew through the hierarchy has 2.4 ps to spare at SS and 4.5 ps at FF, where partition 0's latest register comes 18.6 ps after partition 3's, because the clock stage aligns the partitions' pins at SS only; setup has 3.0 ps at SS.
 - The electrical stage routes its own edits and repair buffers globally without the kept routes' demand, because the routes load before the incremental route opens; loading them inside it stopped the first hold repair on a router fault (`eelec-5`, design review H2). `b8`'s detailed route still ends with 0 violations.
-- The release run `release-1` ([runs/release-1.rst](runs/release-1.rst)) is not finished: `make signoff` from an empty build folder, started on commit `3562430` and continued on `d700792`, after the engine's global route timing rounds stopped twice on a router fault (GRT-0228, an edge usage below zero) that `d700792` avoids by keeping buffers in those rounds' setup repair. Its partition is **SIGNOFF PASS** (29 passed; setup +2.42 ps at SS, hold +2.46 ps at FF). Its engine routes clean, but its sign-off **fails setup at SS** on two endpoints: the enable of clock gate `_72609_` at -11.5 ps (its launching register `next_table_left[8]` is clocked 362 ps after the gate, 327 ps on `b8`) and the crossing `table_word[160]` into partition 0 at -5.2 ps (+83.1 ps on `b8`). Both need a new clock stage or wire fix and the stages after it again. The own checks and hand-off figures of the run are still to come. Every other figure in this README comes from `signoff-17`, `signoff-25` and `own-14` (`b8`), not from the release run.
+- The release run `release-1` ([runs/release-1.rst](runs/release-1.rst)) is not finished: `make signoff` from an empty build folder, started on commit `3562430` and continued on `d700792`, after the engine's global route timing rounds stopped twice on a router fault (GRT-0228, an edge usage below zero) that `d700792` avoids by keeping buffers in those rounds' setup repair. Its partition is **SIGNOFF PASS** (29 passed; setup +2.42 ps at SS, hold +2.46 ps at FF). Its engine routes clean, but its sign-off **fails setup at SS** on two endpoints: the enable of clock gate `_72609_` at -11.5 ps (its launching register `next_table_left[8]` is clocked 362 ps after the gate, 327 ps on `b8`) and the crossing `table_word[160]` into partition 0 at -5.2 ps (+83.1 ps on `b8`). The engine's sign-off of the run is **SIGNOFF FAIL** (26 passed; failed: slack; open: the two `tool:` rows). Both misses need a new clock stage or wire fix and the stages after it again. The own checks and hand-off figures of the run are still to come. Every other figure in this README comes from `signoff-17`, `signoff-25` and `own-14` (`b8`), not from the release run.
 
 The other pictures are in [doc/img/](doc/img): the routed partition, the routed engine of `signoff-16` and the IR maps.
 
