@@ -225,14 +225,33 @@ $(ENGINE)/6_5_vt_setup.odb: $(ENGINE)/$(ENGINE_VT_IN).odb $(ENGINE)/$(ENGINE_VT_
 	@echo "vt eco, setup: dice_engine from $(ENGINE_VT_IN)"
 	$(ENGINE_BACK_ENV) CORNERS=SS ECO_VT_STEP=setup ECO_VT_ROUNDS=4 SETUP_MARGIN_PS=$(ENGINE_VT_SETUP_MARGIN_PS) ECO_VT_SHIFT_MARGIN_PS=20 ECO_VT_LAUNCH=1 SPEF_IN=$(ENGINE_VT_IN) \
 	  STAGE_IN=$(ENGINE_VT_IN) STAGE_OUT=6_5_vt_setup $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt_setup.log
-$(ENGINE)/6_5_vt_hold.odb: $(ENGINE)/6_5_vt_setup.odb flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
+# Clock branches of the paths that still miss the setup margin
+# (flow/scripts/eco_vt_clock.tcl), between the setup and the hold steps, and
+# a hold check of those cells after the hold step. In the release run the
+# setup step left clock gate _72609_'s enable at -11.5 ps (launched from
+# behind gate _72607_, 362 ps after the gate's own clock) and the crossing
+# into partition 0's tbl_data[160] at -5.3 ps, every gate of both at the
+# fastest flavour; the gate's branch holds 1,551 sinks, so the stage may
+# move cells with up to 5,000 below them (never above a partition's clock
+# pin), each kept only where no other endpoint loses setup.
+ENGINE_VT_CLOCK_SINKS = 5000
+$(ENGINE)/6_5_vt_clock.odb: $(ENGINE)/6_5_vt_setup.odb flow/scripts/eco_vt_clock.tcl $(ENGINE_OPEN)
+	@echo "vt eco, clock branches: dice_engine"
+	$(ENGINE_BACK_ENV) CORNERS=SS ECO_VT_CLOCK_STEP=setup ECO_VT_CLOCK=core_clk ECO_VT_CLOCK_SINKS=$(ENGINE_VT_CLOCK_SINKS) \
+	  SETUP_MARGIN_PS=$(ENGINE_VT_SETUP_MARGIN_PS) SPEF_IN=$(ENGINE_VT_IN) \
+	  STAGE_IN=6_5_vt_setup STAGE_OUT=6_5_vt_clock $(OPENROAD) flow/scripts/eco_vt_clock.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt_clock.log
+$(ENGINE)/6_5_vt_hold.odb: $(ENGINE)/6_5_vt_clock.odb flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
 	@echo "vt eco, hold: dice_engine"
 	$(ENGINE_BACK_ENV) CORNERS=FF ECO_VT_STEP=hold ECO_VT_HOLD_MARGIN_PS=$(ENGINE_VT_HOLD_MARGIN_PS) SPEF_IN=$(ENGINE_VT_IN) \
-	  STAGE_IN=6_5_vt_setup STAGE_OUT=6_5_vt_hold $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt_hold.log
-$(ENGINE)/6_5_vt.odb: $(ENGINE)/6_5_vt_hold.odb flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
+	  STAGE_IN=6_5_vt_clock STAGE_OUT=6_5_vt_hold $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt_hold.log
+$(ENGINE)/6_5_vt_clock_hold.odb: $(ENGINE)/6_5_vt_hold.odb flow/scripts/eco_vt_clock.tcl $(ENGINE_OPEN)
+	@echo "vt eco, clock branches' hold: dice_engine"
+	$(ENGINE_BACK_ENV) CORNERS=FF ECO_VT_CLOCK_STEP=hold ECO_VT_HOLD_MARGIN_PS=$(ENGINE_VT_HOLD_MARGIN_PS) SPEF_IN=$(ENGINE_VT_IN) \
+	  STAGE_IN=6_5_vt_hold STAGE_OUT=6_5_vt_clock_hold $(OPENROAD) flow/scripts/eco_vt_clock.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt_clock_hold.log
+$(ENGINE)/6_5_vt.odb: $(ENGINE)/6_5_vt_clock_hold.odb flow/scripts/eco_vt.tcl $(ENGINE_OPEN)
 	@echo "vt eco, setup check: dice_engine"
 	$(ENGINE_BACK_ENV) CORNERS=SS ECO_VT_STEP=check SPEF_IN=$(ENGINE_VT_IN) \
-	  STAGE_IN=6_5_vt_hold STAGE_OUT=6_5_vt $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt.log
+	  STAGE_IN=6_5_vt_clock_hold STAGE_OUT=6_5_vt $(OPENROAD) flow/scripts/eco_vt.tcl 2>&1 | tee $(ENGINE)/logs/6_5_vt.log
 
 # Grid ECO at the south and north edges (flow/dice_engine/grid_edges.tcl):
 # M8 and M9 only, above the engine's signal layers
