@@ -15,6 +15,10 @@ that the trial used. Findings H1 to H6 come from a review of the closure
 changes of the engine builds ``b7`` and ``b8`` (the electrical stage on kept
 global routes, the views' hold derate and the partitions' pins within 2 ps),
 in which each claim was tried in sessions on the ``b2`` and ``b8`` databases.
+Findings I1 to I10 come from a review of the engine's clock-branch stage
+(``6_5_vt_clock`` and ``6_5_vt_clock_hold``, commit ``7f37c4e``), in which
+the release engine's database was timed at SS, TT and FF in sessions of
+one corner, with the stage's five moved cells and with them put back.
 Every fix is part of the Specification, except where a row says otherwise.
 
 Each row names the run that covers it. A row stays open, with its figure,
@@ -507,3 +511,100 @@ partition cycle model are described in the Models document and pass in
        for a later build.
      - ``own-14``
      - passed, margins thin
+   * - I1
+     - The clock stage's hold step runs after the threshold-voltage ECO's
+       hold step, which repairs every path under the margin with slower
+       data cells, so it only acts where that step fails. In
+       ``release-1`` the five moves took hold at FF from +3.85 to +0.69 ps
+       (30 endpoints under 5 ps against 7), the ECO's hold step slowed 29
+       data cells (6 without the moves), and the clock stage kept all five.
+     - moderate
+     - Running the clock cells' hold check ahead of the ECO's hold step,
+       or counting the data cells that it slows for them, is left for the
+       next engine build. Hold passes at every corner in ``release-1``.
+     - ``release-1``
+     - open
+   * - I2
+     - The setup guard compares the other endpoints' summed shortfall
+       from the margin, not each endpoint, so a move may push a passing
+       endpoint under zero if another one gains as much; the script's and
+       the rules' comments describe a per-endpoint guard. With the moves,
+       3,598 endpoints lost setup at SS, by up to 22.8 ps, every one of
+       them keeping more than 12 ps.
+     - moderate
+     - The rules' comment in ``flow/dice_engine/engine.mk`` now states the
+       sum. The per-endpoint guard and the script's header are left for the
+       next change of the stage.
+     - ``release-1``
+     - open
+   * - I3
+     - The arrival range that bounds a move's sinks is read over every
+       clock pin of ``core_clk``, the partitions' pins included (380.3 ps),
+       and its upper end is the accumulator's late registers (796.4 ps), so
+       it bounds no skew.
+     - moderate
+     - The range should come from the skew script's own sinks and the
+       100 ps limit. In ``release-1`` no moved sink reached either end at
+       SS, TT or FF.
+     - ``release-1``
+     - open
+   * - I4
+     - Hold is read at FF only. The moves set the new worst hold at TT
+       (+11.16 to +10.01 ps, ``u_ingress.config_tail[0]``).
+     - minor
+     - The sign-off passes hold at TT with +10.0 ps.
+     - ``release-1``
+     - passed
+   * - I5
+     - Setup in ``shift`` is reported, not guarded, and the 20 ps margin
+       that the ECO keeps on the input ports' shift paths is not kept.
+       ``bist`` times as ``func``.
+     - minor
+     - Shift setup rose from +25.8 to +26.7 ps in ``release-1``.
+     - ``release-1``
+     - passed
+   * - I6
+     - The port budgets count from a reference register picked when the
+       constraints are read, so they move once the clock cells move: the
+       517 outputs with a ``core_clk`` budget lost 0.97 ps of setup and
+       2.75 ps of hold at SS.
+     - minor
+     - Within the sign-off's port budget checks, which pass.
+     - ``release-1``
+     - passed
+   * - I7
+     - The hold step's floor is the worst hold of the whole design without
+       the moves, where it is under the margin, not each path's.
+     - minor
+     - Not reached in ``release-1`` (floor 5.0 ps).
+     - ``release-1``
+     - open
+   * - I8
+     - The hold step may put back a cell that both the launching and the
+       capturing clock pass, which gains no hold, and nothing times setup
+       again after a put-back.
+     - minor
+     - Not reached in ``release-1`` (nothing put back).
+     - ``release-1``
+     - open
+   * - I9
+     - The threshold-voltage stages' rules name the partition's SS view
+       only, so the FF stages do not run again when only the FF view
+       changes. The new prerequisite of ``6_5_vt_hold`` puts the engine's
+       last stages of every older build folder out of date.
+     - minor
+     - Older folders are rebuilt only by ``make`` with their build folder
+       named.
+     - ``flow/dice_engine/engine.mk``
+     - open
+   * - I10
+     - Outside the stage: the release engine's own sinks spread 141.9 ps
+       at SS against 100 ps (77.6 ps on ``b8``), from twelve accumulator
+       registers behind clock gate ``_72547_``. Two clock nets on their
+       path are routed longer than on ``b8``.
+     - serious
+     - The own skew and flat timing checks fail at SS in ``release-1``
+       (100.0 ps at FF). A routing ECO on the two nets is needed; see the
+       run record.
+     - ``release-1``
+     - open

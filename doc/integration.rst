@@ -10,17 +10,18 @@ document. This document gives what you need to place, connect, time and
 power the block.
 
 Figures that will change with the next build name the run that made them.
-The engine's figures come from the sign-off run ``signoff-25`` and the own
-checks ``own-14`` on the engine build ``b8``. The partition's come from
-``signoff-17``. The free M6 heights were measured in ``eintegration-1`` and
-drawn again from the GDS of ``b8`` with the same result.
+The engine's and the partition's figures come from the release run
+``release-1``, which built both levels from an empty build folder and ran
+their sign-off, the own checks and the hand-off. The free M6 heights were
+measured in ``eintegration-1`` and read again from the GDS of ``release-1``
+with the same result.
 
 .. image:: img/dice_engine_floorplan.png
    :width: 800
    :alt: Engine floorplan from its GDS, with cell density, SRAMs, channels and M6 bands
 
-The picture is drawn from the GDS of the engine that ``signoff-25`` judged,
-by ``make engine-floorplan-image``. The M6 bands in it are the heights at
+The picture is drawn from the GDS of the release engine (``release-1``) by
+``make engine-floorplan-image``. The M6 bands in it are the heights at
 which the GDS holds no M6 shape anywhere between the west and east edges.
 
 Outline and pins
@@ -62,43 +63,43 @@ south-west corner, and no pin stands on the north edge.
        ``in_last``
      - west, x = 0
      - M4
-     - y = 100.52 to 287.53
+     - y = 99.94 to 287.16
      - 517
    * - Egress
      - ``out_valid``, ``out_ready``, ``out_data[511:0]``,
        ``out_kind[1:0]``, ``out_last``
      - east, x = 279.936
      - M4
-     - y = 112.52 to 281.77
+     - y = 113.28 to 282.17
      - 517
    * - TAP
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - south, y = 0
      - M5
-     - x = 136.52 to 138.44
+     - x = 137.47 to 139.42
      - 5
    * - Clock and reset
      - ``core_clk`` (M3), ``core_rst_n`` (M5)
      - south
      - M3, M5
-     - x = 135.15 and 138.73
+     - x = 136.15 and 139.68
      - 2
    * - Scan
      - ``scan_in[37:0]``, ``scan_out[37:0]``, ``scan_en``, ``test_mode``
      - south
      - M3 (chains 0 to 5, 14 to 21, 30 to 37, ``scan_en``,
        ``test_mode``), M5 (chains 6 to 13, 22 to 29)
-     - x = 135.18 to 144.66
+     - x = 136.13 to 143.66
      - 78
 
-The ingress and egress pins are confined to the height between the
-partition rows (97.20 to 288.90 um), and every south pin to the channel
-between the south partitions. Within those regions the pin placer orders the
-pins by their connections, not by bit index, so you take each pin's position
-from the abstract. M4 pins are 0.084 x 0.024 um, M3 pins 0.018 x 0.037 um and
-M5 pins 0.024 x 0.084 um. The fabric router abuts the west edge, and the
-egress router sits across a channel from the east edge, as the port budgets
-assume.
+The spans are those of the abstract written in ``release-1``. The ingress
+and egress pins are confined to the height between the partition rows (97.20
+to 288.90 um), and every south pin to the channel between the south
+partitions. Within those regions the pin placer orders the pins by their
+connections, not by bit index, so you take each pin's position from the
+abstract. M4 pins are 0.084 x 0.024 um, M3 pins 0.018 x 0.037 um and M5 pins
+0.024 x 0.084 um. The fabric router abuts the west edge, and the egress
+router sits across a channel from the east edge, as the port budgets assume.
 
 Fabric bands on M6
 ------------------
@@ -141,7 +142,7 @@ y = 0.016 um) whose whole 32 nm wire lies inside the band, 1,011 in all, or
 about a third of the 1,519 M6 tracks of a row. The engine's GDS holds no M6
 shape at these heights over the full width of the die, and the free heights
 run 0.1 um beyond each band edge, up to the partition's straps
-(``eintegration-1``).
+(``eintegration-1``, and the GDS of ``release-1``).
 
 Note that the engine's abstract blocks every layer that the engine uses over
 the whole outline, M6 included (see Views). Your router therefore sees no
@@ -205,15 +206,15 @@ Insertion delay
 
 The insertion delay is measured on the final database with its extracted
 wires, in one STA session per corner, with the functional constraints and
-their derates and with propagated clocks (``make insertion-delay``, run
-``own-14`` on the ``b8`` engine). The mean is taken midway between the
-early and late arrival at each of the engine's 17,498 ``core_clk``
-flip-flops. It is the point from which the port budgets count, and sign-off
-reports the same mean (``signoff-25``). The range runs from the earliest
-early arrival to the latest late arrival. The partitions' registers are
-timed through their Liberty views, which add a clock tree path of 256.0 to
-339.1 ps at SS, 198.2 to 261.7 ps at TT and 163.3 to 221.6 ps at FF to the
-arrival at the partition's pin.
+their derates and with propagated clocks (``make insertion-delay`` in
+``release-1``). The mean is taken midway between the early and late arrival
+at each of the engine's 17,498 ``core_clk`` flip-flops. It is the point from
+which the port budgets count, and release-1's sign-off of the engine reports
+the same mean. The range runs from the earliest early arrival to the latest
+late arrival. The partitions' registers are timed through their Liberty
+views, which add a clock tree path of 256.2 to 339.2 ps at SS, 197.4 to
+261.4 ps at TT and 162.6 to 221.3 ps at FF to the arrival at the partition's
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -223,36 +224,40 @@ arrival at the partition's pin.
      - TT
      - FF
    * - ``core_clk`` mean at the engine's flip-flops
-     - 632.3
-     - 473.5
-     - 384.6
+     - 640.8
+     - 480.5
+     - 390.9
    * - ``core_clk`` range at the engine's flip-flops
-     - 562.4 to 722.0
-     - 421.7 to 543.5
-     - 341.3 to 447.2
+     - 568.5 to 796.5
+     - 425.6 to 602.1
+     - 345.7 to 496.2
    * - ``core_clk`` at the partitions' clock pins
-     - 329.7 to 385.1
-     - 247.6 to 297.0
-     - 201.7 to 249.9
+     - 327.9 to 382.1
+     - 246.3 to 288.4
+     - 201.4 to 238.0
    * - ``core_clk`` at the partitions' registers, through their views
-     - 585.6 to 724.2
-     - 445.8 to 558.8
-     - 365.0 to 471.5
+     - 584.1 to 721.2
+     - 443.7 to 549.8
+     - 364.1 to 459.3
    * - ``core_clk`` at the nine engine SRAMs
-     - 557.4 to 674.0
-     - 416.3 to 506.5
-     - 337.9 to 412.7
+     - 566.5 to 676.1
+     - 424.0 to 508.3
+     - 344.8 to 414.3
    * - ``tck`` mean at the 112 TCK-side registers
-     - 420.2
-     - 317.2
-     - 259.5
+     - 425.9
+     - 324.1
+     - 267.0
    * - ``tck`` range
-     - 285.3 to 487.1
-     - 218.0 to 366.4
-     - 181.3 to 298.6
+     - 293.2 to 491.1
+     - 226.7 to 372.0
+     - 190.4 to 305.1
 
 Six of the TCK-side registers sit behind a clock inverter and take the
-falling edge of ``tck``. Their delay counts from that edge.
+falling edge of ``tck``. Their delay counts from that edge. The late end of
+the engine's range is set by twelve registers of the remap accumulator
+(``u_remap.accumulator[48:59]``) behind clock gate ``_72547_``, whose branch
+is routed longer than in the earlier build ``b8`` (see Estimates and open
+items).
 
 Because the budgets count from the mean arrival, the fabric router's
 registers must be clocked at the same time as the engine's mean register.
@@ -336,8 +341,8 @@ timed into 2 fF on ``in_ready``, 4 fF on the egress outputs and 10 fF on
 the reset on ``in_ready`` and ``out_valid`` and by ``test_mode`` on
 ``scan_out``. In ``func`` and ``bist`` you hold ``test_mode``, ``scan_en``
 and ``scan_in`` at 0, which is how the constraints time those modes. At the
-ports ``signoff-25`` measures +260.5 ps of output setup slack at SS and
-+34.3 ps of output hold slack at FF.
+ports, release-1's sign-off of the engine measures +253.4 ps of output
+setup slack at SS and +48.9 ps of output hold slack at FF.
 
 Resets
 ------
@@ -420,7 +425,7 @@ request. You write 0 to BIST_CTRL and send a configuration packet to resume.
 On the final netlists a run through the TAP was done after 25,248 core cycles
 with a clear fail map, and with one bit stuck in every bank, in the remap
 buffer or in bank 5 of partition 2 alone the fail map named exactly those
-macros (``own-14``).
+macros (``release-1``).
 
 Scan
 ----
@@ -448,7 +453,7 @@ after a scan test you apply both resets at their minimum lengths.
 The partitions' chains reach the partition from ``scan_in`` and leave it
 through the gate that forces ``scan_out`` to 0, with buffers but no engine
 flip-flop between. A full load takes 2,916 shift cycles (29.2 us). All 38
-chains shifted through on the final netlists (``own-14``).
+chains shifted through on the final netlists (``release-1``).
 
 Power
 -----
@@ -478,25 +483,26 @@ budget, and the engine's analysis holds the landings at the ideal supply.
      - Value
      - Run
    * - Power at the virus vector, TT
-     - 283.0 mW, of which about 51 mW in each partition
-     - ``signoff-25``, ``signoff-17``
+     - 283.0 mW, of which 53.65 mW in each partition and 68.4 mW in the
+       engine's own cells
+     - ``release-1``
    * - Current per rail at 0.7 V
      - 404 mA (505 mA at 1.25 times the power)
-     - ``signoff-25``
+     - ``release-1``
    * - Mean current per bump at the virus vector
      - 23.8 mA per VDD bump, 22.5 mA per VSS bump
-     - ``signoff-25``
+     - ``release-1``
    * - Power density
      - 2.6 W/mm2
-     - ``signoff-25``
+     - ``release-1``
    * - Static drop of the engine's grid, limit 1.8%
-     - 1.726% VDD, 1.767% VSS by the project's own check, worst at
+     - 1.725% VDD, 1.767% VSS by the project's own check, worst at
        partition 1's south-east corner (275.0, 2.0) um; the command reads
-       2.031% and 2.415% (a fault of the command)
-     - ``own-14``, ``signoff-25``
+       2.03% and 2.414% (a fault of the command)
+     - ``release-1``
    * - Static drop of a partition's grid, limit 0.6%
      - 0.567% VDD, 0.541% VSS
-     - ``signoff-17``
+     - ``release-1``
 
 Both drops are within their shares, so the sum (2.29% on VDD and 2.31% on
 VSS at the virus power) stays within the specification's limit.
@@ -541,10 +547,10 @@ Every target takes ``BUILD`` (default ``build``) and writes below it.
 
 The Liberty view was timed against flat timing of the whole hierarchy at
 the engine's ports, with the engine's own ``func`` constraints around both
-(``make view-compare``, run ``vcompare-3`` on ``b8``). At SS the view reads
-most inputs 3 to 28 ps worse for setup and the outputs up to 9.2 ps better
-(0.2 ps worse at most). Two inputs matter, because the view reads them late
-where flat timing passes:
+(``make view-compare`` in ``release-1``). At SS the view reads every input
+but the two resets 3 to 31 ps worse for setup, and the outputs 0.1 to 9.0 ps
+better. The two inputs with the least setup slack keep positive slack in
+the view as well:
 
 .. list-table::
    :header-rows: 1
@@ -553,23 +559,23 @@ where flat timing passes:
      - Flat setup slack (ps)
      - View setup slack (ps)
    * - ``out_ready``
-     - +8.7
-     - -8.4
+     - +20.6
+     - +14.3
    * - ``in_valid``
-     - +15.5
-     - +0.3
+     - +46.2
+     - +31.0
 
-At FF the view reads hold 5.1 to 13.0 ps better at the inputs and 11.4 to
+At FF the view reads hold 5.3 to 14.1 ps better at the inputs and 11.5 to
 19.1 ps better at the outputs, because its clock-to-output arc follows the
 late path with the late derate, so keep that much hold margin on paths out
 of the engine. The engine reads its own partitions' views the same way and
 gives their arcs an early derate of 0.84 for hold (Specification, Clock
-trees); the same factor on the engine view's arcs covers the
-outputs' 19.1 ps. When
-you source the engine's constraints around the view, note that they take
-the view's own clock pin (about 46 ps at SS) as their reference register,
-so every budget starts several hundred ps early. Count the budgets from the
-mean arrival in the table above instead.
+trees). The same factor on the engine view's arcs covers the outputs'
+19.1 ps. When you source the engine's constraints around the view, note
+that they take the view's own clock pin (about 46 ps at SS in
+``vcompare-1``) as their reference register, so every budget starts several
+hundred ps early. Count the budgets from the mean arrival in the table above
+instead.
 
 The abstract blocks every layer that the engine uses over the whole outline
 and gives the signal pins and the bump landings. The Liberty views are
@@ -593,7 +599,7 @@ The following rest on estimates.
   the slack of those paths and the macros' clock-to-output (about 240 ps)
   are estimates.
 * SRAM power comes from the same typical views. The eight banks of a
-  partition draw 25.1 mW at the virus vector (``signoff-11``), about 3.1 mW
+  partition draw 25.0 mW at the virus vector (``release-1``), about 3.1 mW
   a bank against the 2 mW of a bank read every cycle in the Specification
   (Memories). The power, the currents and the drops above are therefore
   estimates.
@@ -601,11 +607,20 @@ The following rest on estimates.
   power is left out.
 * The SRAMs have no layout, so DRC and LVS take them as their LEF pins.
 
-The engine is not signed off. On the engine build ``b8`` every check of the
-sign-off command passes except ir and drc, whose figures are faults of the
-command (``signoff-25``). The project's own IR check reads 1.726% of VDD and
-1.767% of VSS, within the engine's 1.8% share, and every own check passes
-(``own-14``): flat timing through the hierarchy, with 97.6 ps of skew at SS
-and 95.5 ps at FF against 100 ps, scan, BIST and the stuck-bit cases. The
-two faults of the command are listed with their figures in
-``signoff/pending``.
+The engine is not signed off. In ``release-1`` the partition has SIGNOFF
+PASS. On the engine every check of the sign-off command passes, with setup
++3.16 ps at SS and hold +5.05 ps at FF, except ir and drc, whose figures are
+faults of the command. The project's own IR check reads 1.725% of VDD and
+1.767% of VSS, within the engine's 1.8% share. Flat timing through the
+hierarchy meets setup and hold in every mode, with setup of +3.2 ps at SS,
+hold of +3.5 ps at FF, and +19.3 ps of setup and +18.7 ps of hold at the
+crossings. Scan, BIST and the stuck-bit cases pass.
+
+The clock skew of the release engine fails at SS. The twelve accumulator
+registers behind ``_72547_`` are clocked at up to 796.5 ps, which spreads
+the engine's own sinks, and the sinks of the whole hierarchy, over 141.9 ps
+against the limit of 100 ps. At FF the spread is 100.0 ps. Two clock nets on
+their path are routed longer than in the earlier build ``b8``, whose own
+sinks spread 77.6 ps at SS (``own-14``), and the routing ECO that they need
+has not been run. The skew and the two faults of the command are listed with
+their figures in ``signoff/pending``.

@@ -78,12 +78,12 @@ Worst drop of each rail
      - ``signoff-17``
      - **0.567%**, **0.541%**
      - (99.9, 46.2) and (101.4, 45.9) um
-     - as ``signoff-14``, the final partition
+     - as ``signoff-14``
    * - Engine VDD, VSS, own check
      - ``own-9``
      - 1.835%, 1.767%
      - partition 1's south-east corner (275.0, 2.0) and (274.7, 1.6) um
-     - the grid ECO on the engine build ``b2``, the final engine
+     - the grid ECO on the engine build ``b2``
    * - Engine VDD, VSS, the command's figure
      - ``signoff-20``
      - 2.043%, 2.414%
@@ -99,6 +99,22 @@ Worst drop of each rail
      - ``signoff-22``
      - 2.031%, 2.414%
      - injection columns of partitions 3 and 1
+     - as the line above
+   * - Partition VDD, VSS
+     - ``release-1``
+     - **0.567%**, **0.541%**
+     - (99.9, 46.2) and (101.4, 45.9) um
+     - as ``signoff-17``
+   * - Engine VDD, VSS, own check
+     - ``release-1``
+     - **1.725%**, **1.767%**
+     - partition 1's south-east corner (275.0, 2.0) and (274.7, 1.6) um
+     - as ``own-11``
+   * - Engine VDD, VSS, the command's figure
+     - ``release-1``
+     - 2.03%, 2.414%
+     - injection columns of partitions 3 and 1, (212.3, 337.9) and
+       (212.3, 47.8) um
      - as the line above
 
 The engine's own check (``make engine-ir-own``) stands in for the command's
@@ -143,7 +159,7 @@ Partition, ``signoff-14`` (M5 straps every 1.8 um), VDD and VSS:
 .. image:: img/ir/dice_gather_virus_VDD_signoff14.png
 .. image:: img/ir/dice_gather_virus_VSS_signoff14.png
 
-Partition, ``signoff-17`` (the final partition), VDD and VSS:
+Partition, ``signoff-17`` (the grid of the release partition), VDD and VSS:
 
 .. image:: img/ir/dice_gather_virus_VDD_signoff17.png
 .. image:: img/ir/dice_gather_virus_VSS_signoff17.png
@@ -167,7 +183,7 @@ Engine, the own check's tables, before (``ir-3``) and after (``ir-5``):
 .. image:: img/ir/dice_engine_own_VSS_ir3.png
 .. image:: img/ir/dice_engine_own_VSS_ir5.png
 
-The final engine (build ``b2``), the command's tables (``signoff-20``) and
+The engine build ``b2``, the command's tables (``signoff-20``) and
 the own check's (``own-9``), VDD and VSS. The own check still reads VDD
 0.035% over the engine's share at partition 1's south-east corner:
 
@@ -186,15 +202,25 @@ piece that it hands to VDD at the corners to its VDD neighbour, which makes
 .. image:: img/ir/dice_engine_own_VDD_own11.png
 .. image:: img/ir/dice_engine_own_VSS_own11.png
 
+The release run ``release-1``, the command's tables of the partition and of
+the engine (``make ir-maps``), VDD and VSS, on the same scales:
+
+.. image:: img/ir/dice_gather_virus_VDD_release1.png
+.. image:: img/ir/dice_gather_virus_VSS_release1.png
+.. image:: img/ir/dice_engine_virus_VDD_release1.png
+.. image:: img/ir/dice_engine_virus_VSS_release1.png
+
 The first engine maps at virus power (``signoff-5``) were drawn on their own
 scale and their tables are no longer kept.
 
 Open
 ----
 
-The engine's share is met by the own check on ``b4`` (1.725% and 1.767%)
-and on the final engine ``b8`` (1.726% and 1.767%, ``own-14``, the same grid
-as ``b4``, whose maps above stand for it),
-and the partition's by ``signoff-17`` (0.567% and 0.541%). Together they
-take 2.29% and 2.31% of the 2.4% total at the virus power. The command's
-own engine figure stays a ``tool:`` row.
+The release run ``release-1`` meets both shares. Its engine, which has the
+grid of the engine build ``b4``, reads 1.725% on VDD and 1.767% on VSS by
+the own check, and its partition reads 0.567% and 0.541% in its sign-off.
+Together they take 2.29% and 2.31% of the 2.4% total at the virus power. The
+release run reads the same worst drops at the same places as ``own-11`` and
+``signoff-17``, so the own check's maps of ``own-11`` above stand for its
+own check. The command's
+own engine figure (2.03% and 2.414% in ``release-1``) stays a ``tool:`` row.

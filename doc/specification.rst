@@ -74,7 +74,8 @@ Units
        queues, eight banks, return crossbar, reorder window, response port
 
 Synthesis at full size gives the sizes below (run ``synth-4``, the flow's
-own synthesis of commit ``6f7ea5f``). The engine's figures are its own logic,
+own synthesis of commit ``6f7ea5f``), and the synthesis of the release run
+``release-1`` gives the same. The engine's figures are its own logic,
 without the four partitions and the nine SRAM macros.
 
 .. list-table::
@@ -686,9 +687,10 @@ Scan
 Scan has 8 balanced chains in each partition and 6 in the engine's own
 logic, 38 in all. Chains 0 to 5 are the engine's, and chains ``6 + 8p`` to
 ``13 + 8p`` are partition ``p``'s. Chains of one level differ in length by
-at most one flip-flop. In the placed partition the eight chains hold 576 or
-577 of its 4,612 flip-flops each, stitched by location (run ``place-1``).
-The engine's chain lengths are open until its scan step has run.
+at most one flip-flop. The chains are stitched by location. In the release
+run the eight chains of a partition hold 576 or 577 of its 4,612
+flip-flops each, and the engine's six hold 2,915 or 2,916
+(``release-1``).
 
 You shift at 100 MHz with ``test_mode`` at 1, hold ``core_rst_n`` at 1 and
 ``trst_n`` at 0, and use ``scan_en`` to select shift or capture. Capture is
@@ -854,6 +856,22 @@ table crossing into partition 0 from a late engine leaf), and a 20 ps
 margin to the input ports' paths in shift, which flat timing reads 13.1 ps
 worse than the engine's own session.
 
+An endpoint that stays under the 3 ps setup margin with every gate of its
+path at the fastest flavour is closed at its clock. Stage ``6_5_vt_clock``
+tries every clock cell that only the capturing clock passes one flavour
+slower, and every one that only the launching clock passes one flavour
+faster. It keeps the best move at a time while the endpoint gains, the
+worst slack does not drop and the other endpoints' summed shortfall from the
+margin does not grow. Cells above a partition's clock pin, or with more than
+5,000 sinks below them, stay as they are. The ECO's hold step then runs at
+FF, and ``6_5_vt_clock_hold`` puts a moved cell back while a path under the
+hold margin has it on its clock. In ``release-1`` the stage took setup at
+SS from -11.5 to +3.2 ps with five clock cells: three on the capturing side
+of clock gate ``_72609_``'s enable went to RVT, and two on the launching
+side of the table crossing ``tbl_data[160]`` into partition 0 went to SLVT.
+None went back for hold. Where these guards fall short is listed in the
+Design review document (I1 to I3).
+
 The engine has no ECO that routes again. One that buffered the slew pins
 and added hold cells stalled at 558 router violations (``eeco-1``). A
 smaller one, with tie cells for the TAP's set pins and five buffers, stopped
@@ -875,20 +893,30 @@ and ended the engine's clock tree 104.5 ps after its first sink at SS
 spread 77.6 ps (``eelec-4``). The clock stage then brings each partition's
 clock pin to within 2 ps of the earliest partition pin at SS, since the
 partitions' latest sinks against the engine's first one set the skew
-through the hierarchy (97.6 ps at SS and 95.5 ps at FF in flat timing,
-``eclock-3``, ``own-14``).
+through the hierarchy (97.6 ps at SS and 95.5 ps at FF in flat timing on the
+earlier build ``b8``, ``eclock-3``, ``own-14``).
+
+In ``release-1`` the clock stage brings the partitions' pins to 380.3 to
+382.0 ps at SS, and their sinks (669.3 to 739.2 ps) lie inside the engine's.
+The skew through the hierarchy, 141.9 ps at SS and 100.0 ps at FF, is then
+the engine's own. Twelve accumulator registers
+(``u_remap.accumulator[48:59]``, behind clock gate ``_72547_``) are clocked
+at up to 796.5 ps at SS, because two clock nets on their path are routed
+longer than on ``b8``. Every cell of their own branch is already at the fast
+flavour, so the skew needs a routing ECO on those two nets, which has not
+been run on the release database.
 
 Each partition's view has one arc per output, written from the latest path
-with the late derate, while the earliest path is 0.861 to 0.914 of that arc
-over the 148 outputs at SS, TT and FF (``viewmin-2``). With the engine's early derate of 0.95 on that arc, the
-engine read hold at the crossings out of the partitions up to 19.5 ps
-optimistic, and flat timing found one at -0.2 ps (``own-12``). The engine's
-constraints therefore give the views' arcs an early derate of 0.84, under
-the lowest ratio, so the hold repair on the global route pads those
-crossings; flat timing reads the worst crossing out of a partition at
-+22.7 ps of hold at FF (``own-14``). Setup keeps the late derate on top of
-the view's own, the pessimistic side. The engine's hold step keeps 5 ps of
-margin.
+with the late derate, while the earliest path is 0.861 to 0.915 of that
+arc over the 148 outputs at SS, TT and FF (``release-1``). With the
+engine's early derate of 0.95 on that arc, the engine read hold at the
+crossings out of the partitions up to 19.5 ps optimistic, and flat timing
+found one at -0.2 ps (``own-12``). The engine's constraints therefore give
+the views' arcs an early derate of 0.84, under the lowest ratio, so the
+hold repair on the global route pads those crossings; flat timing reads
+the worst crossing out of a partition at +18.7 ps of hold at FF
+(``release-1``). Setup keeps the late derate on top of the view's own, the
+pessimistic side. The engine's hold step keeps 5 ps of margin.
 
 The tree builder puts a non-default rule (double spacing) on every net of
 its trees, the balancing step's delay chains included. Global routing keeps
@@ -899,6 +927,9 @@ engine hours (run ``egrt-5``). In the engine, the buffers that timing repair
 adds at global route are estimated as straight wires, but their routes
 detour past the partitions' blocked layers, so a stage after global routing
 routes again and repairs on the routed estimate for up to three rounds.
+Its setup repair keeps the buffers already in place, because with buffer
+removal the router stopped on an edge usage that ran below zero
+(``GRT-0228``, ``release-1``).
 
 Floorplan
 ---------
@@ -916,7 +947,8 @@ mapper's buffers, which repair rebuilds after placement, the cells take
 (run ``place-1``). Utilization is 53.9% after the scan swap and 56% after
 placement. The delay-oriented mapping of ``synth-3`` adds 5% of cell area,
 which puts utilization at 55.2% after the scan swap and 63.0% after routing
-in the same outline (run ``own-1``). The outline is fixed at RTL freeze
+in the same outline (run ``own-1``), and 65.5% in the release partition
+(``release-1``). The outline is fixed at RTL freeze
 (see RTL freeze below).
 
 Every port is on the spine edge, on M3 and M5. A partition has 573 ports, an
@@ -1059,8 +1091,8 @@ Every partition output comes from a flip-flop, and every partition input
 except ``req_valid`` and ``resp_ready`` is registered at its port. Those two
 drive up to six cells of handshake and occupancy logic, and ``resp_ready``
 also the enables of the response registers' clock gates, within the 364 ps
-inside budget (run ``synth-4``; +26.4 ps and +13.2 ps at SS on the
-``signoff-11`` database). A crossing between the levels therefore has a whole
+inside budget (run ``synth-4``). The release partition's worst setup path
+starts at ``resp_ready`` and keeps +2.42 ps at SS (``release-1``). A crossing between the levels therefore has a whole
 cycle, shared by the two budgets.
 
 The partition's inputs keep a minimum delay of 0 from the mean clock arrival,
@@ -1097,8 +1129,8 @@ power itself is 3 / 1.25 = 2.4%. The drops of the two levels add, and the
      - partition pins to its cells
 
 The engine takes the larger share because each rail's bumps are about 70 um
-apart and feed about 1.8 W/mm2 (plan estimate, open until the workload run
-gives power and the engine floorplan sets the outline). Both levels run a
+apart and feed about 2.6 W/mm2 at the virus power of the release run
+(``release-1``), where the plan estimated 1.8 W/mm2. Both levels run a
 grid-only IR analysis on the placed design with the virus power before the
 outline is fixed (planned, open). Only the split may move after those runs,
 never the total.
@@ -1116,9 +1148,10 @@ Skew and threshold voltage
 Skew is limited to 80 ps inside a partition and 100 ps through the
 hierarchy, which flat timing measures. SLVT cells are limited to 28% of all
 cells, and LVT is free. The project's own scripts measure both. In the
-routed partition 0.44% of the cells are SLVT, and the clock sinks' arrivals
-spread over 65.1 ps at SS and 51.7 ps at FF (run ``own-1``). Skew through
-the hierarchy is open until the engine is routed.
+release run 1.66% of the partition's cells and 4.78% of the engine's are
+SLVT. The partition's clock sinks spread over 69.8 ps at SS and 54.3 ps at
+FF. Through the hierarchy the sinks spread over 141.9 ps at SS, over the
+limit, and 100.0 ps at FF (``release-1``, see Clock trees).
 
 Reorder window depth
 --------------------
@@ -1156,7 +1189,7 @@ state, after the first response and before the last request. Sorted codes
 step by 0 or +1, clustered codes put each group of eight inside one aligned
 block of 16 codes, and the dictionary run has 16 distinct values followed
 only by hits. The measured figures come from the bench check of the
-sign-off command on the RTL of commit ``9229ec9``.
+release run's sign-off of each level (``release-1``).
 
 .. list-table::
    :header-rows: 1
@@ -1199,10 +1232,10 @@ sign-off command on the RTL of commit ``9229ec9``.
 
 The sign-off command also measures each bench's coverage and how many of
 its mutants the bench catches, 30 over all modules and 20 more in control
-logic. The partition's coverage and mutants were measured before its BIST
-fault run was added. The four-state reset check (``scripts/xprop/run.sh``)
-passes on the RTL and on the synthesized netlist of both levels, with no
-control output unknown after reset.
+logic. The table gives the figures of the release run's sign-off
+(``release-1``). The four-state reset check (``scripts/xprop/run.sh``)
+passes there on the RTL and on the synthesized netlist of both levels, with
+no control output unknown after reset.
 
 .. list-table::
    :header-rows: 1
@@ -1213,9 +1246,9 @@ control output unknown after reset.
      - Mutants caught
      - Control-logic mutants caught
    * - ``dice_gather``
-     - 99.5%
-     - 99.2%
-     - 29 of 30
+     - 100%
+     - 100%
+     - 30 of 30
      - 20 of 20
    * - ``dice_engine``
      - 100%

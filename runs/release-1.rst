@@ -65,10 +65,25 @@ How it ran
        ``scan_en`` live, and WNS -42.8 ps, hold +10.0 ps after its rounds at
        07:55. Detailed routing began at 07:55.
 
+   * - 11:06:03
+     - ``7f37c4e``
+     - After the engine's first sign-off failed setup (below), commit
+       ``7f37c4e`` adds two in-place stages to the engine's
+       threshold-voltage ECO, ``6_5_vt_clock`` and ``6_5_vt_clock_hold``
+       (``flow/scripts/eco_vt_clock.tcl``, the rules in
+       ``flow/dice_engine/engine.mk``), and no other flow file changes. The
+       clone was brought to it with ``git pull`` and the same command went
+       on from ``6_5_vt_clock``; every earlier stage was kept. The
+       partition's sign-off ran again beside the engine's last stages
+       (``signoff-gather`` is phony), then the engine's sign-off, the own
+       checks and ``make handoff``.
+
 So the release run is one ``make signoff`` from an empty folder, run in
-three starts of the same command over two commits, not a single start on
+four starts of the same command over three commits, not a single start on
 one commit. Every stage before the engine's 6_2_grt_repair ran once, on
-``3562430``, whose flow inputs for those stages equal ``d700792``'s.
+``3562430``, whose flow inputs for those stages equal ``d700792``'s, and
+every stage before ``6_5_vt_clock`` ran on a commit whose inputs for it
+equal ``7f37c4e``'s.
 
 The partition
 -------------
@@ -137,20 +152,21 @@ register's clock to its output, then twelve cells, all already at SLVT, in
 450 ps. On ``b8`` the same enable passes
 at +16.2 ps: there the launching register is clocked at 698.9 ps and the
 gate at 371.6 ps (327 ps apart), so the release engine's tree clocks the
-launching register 41.7 ps later and the gate 6.6 ps later. Fixing it
-at its cause means clocking that gate later (a deeper tap, or its own
-delay cells) or its launching registers earlier; that needs a new clock
-stage and the stages after it, which did not fit in this session.
+launching register 41.7 ps later and the gate 6.6 ps later. The launching branch is late because of
+its route (see "Skew of the engine's own sinks" below).
 
 The second endpoint that misses is a crossing into partition 0,
 ``g_gather[0].table_word[160]`` into ``tbl_data[160]``, at -5.2 ps (the
 two add up to the check's 16.77 ps). On ``b8`` the same crossing has
-+83.1 ps, so this one comes from the net, not from the clock: the
-placement is ``b2``'s, and the path runs from the register's output through
-fourteen buffers (thirteen long-wire repair buffers, ``wire*``, and one
-``max_length`` buffer) and an
-inverter to the partition's pin, 575 ps from its clock pin. This build's timing rounds
-kept their buffers (``d700792``), which may be why; that is not checked.
++83.1 ps. Traced in both final netlists, the net runs through thirteen
+buffers and an inverter on ``b8`` (mostly LVT) and through fifteen and an
+inverter here (all SLVT after the threshold-voltage stage): six of them
+(``wire26307`` to ``wire27506``) come from this build's global-route
+timing rounds, where ``b8`` has three, and ``wire27498`` (BUFx4f) drives
+31.7 fF, after which ``wire8566`` takes 93.5 ps. The rising edge reaches
+the pin 575 ps after the register's clock, against 490 ps for ``b8``'s
+worst (falling) edge, with the launching and capturing clocks within 4 ps
+of ``b8``'s.
 
 Two probes on the final database in sessions of one corner (extracted
 wires read first, as sign-off reads them; nothing written back) read the
@@ -175,5 +191,175 @@ Setup -11.52 ps at SS in ``func`` and ``bist`` (the two endpoints above),
 LVS, levels (the partition's run passes on the same GDS and RTL) and the
 rest pass; 282.96 mW at the virus vector; the two ``tool:`` rows read as
 before (IR 2.03% on VDD and 2.414% on VSS, 1,011 M4.W.3 markers). The make
-went on with the own checks at 10:13; the end of the session stops it, and
-their results are not part of this record.
+went on with the own checks at 10:13 and was stopped part-way; the own
+checks below are those of the fourth start.
+
+Clock branches of the two misses
+--------------------------------
+
+Both misses end with every gate at the fastest flavour, so the fix goes
+to their clocks. The new stage ``6_5_vt_clock`` takes each endpoint still
+under the 3 ps setup margin after the threshold-voltage stage's setup step,
+and tries every clock cell that only the capturing clock passes one flavour
+slower and every one that only the launching clock passes one flavour
+faster. It keeps the best move at a time while the endpoint gains, the
+worst slack does not drop and the other endpoints' summed shortfall from
+the margin does not grow. Cells above a partition's clock pin, or with
+more than 5,000 sinks below them, stay. The ECO's hold step runs after it
+at FF, and ``6_5_vt_clock_hold`` then puts a moved cell back while a path
+under the hold margin has it on its clock. On the release database
+(11:08 to 11:16)::
+
+    clock_vt: _72609_/ENA -11.5 to 7.5 ps, 3 clock cells moved: clock_gate_delay_1_7411786 BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_R; clock_gate_delay_2_6811957 BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_R; delaybuf_73_core_clk BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_R
+    clock_vt: g_gather[0].u_gather/tbl_data[160] -5.3 to 6.1 ps, 2 clock cells moved: clkbuf_4_13_0_core_clk_regs BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL; clkbuf_leaf_105_core_clk_regs BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL
+    clock_vt: 5 clock cells moved, setup WNS 3.2 ps, TNS 0.0 ps
+    eco_vt: func hold WNS 0.7 ps before
+    eco_vt: 1017 setup swaps kept, 3 undone, 29 cells slower for hold
+    clock_vt: 5 of 5 clock cells kept, 0 back for hold
+
+The gate's capturing side moved later by three cells at RVT (515 and
+1,551 sinks below them), and the crossing's launching side earlier by two
+at SLVT (300 sinks). The moves took hold at FF from +3.9 to +0.7 ps before
+the ECO's hold step, which slowed 29 data cells (6 without the moves) to
++5.1 ps, so the clock stage's own hold step had nothing left to undo. A
+review of the stage (design review I1 to I10) found that its guards are
+weaker than its comments say; none of its cases breaks a sign-off check
+on this database.
+
+The engine's second sign-off
+----------------------------
+
+The engine's sign-off ran from 11:17 to 12:13 at 6 jobs and gave::
+
+    SIGNOFF OPEN dice_engine (not signed off): 27 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - first sign-off (``d700792``)
+     - second sign-off (``7f37c4e``)
+   * - setup at SS, ``func`` and ``bist`` / ``shift``
+     - -11.52 ps / +25.8 ps
+     - +3.16 ps / +26.7 ps (``u_hash.list_set[22]`` to ``unrecorded_count[2]``)
+   * - hold at SS / TT / FF
+     - +12.0 / +11.2 / +5.2 ps
+     - +12.0 / +10.0 / +5.05 ps
+   * - port skew at SS, clock slew at TT
+     - 24.1 ps, 50.9 ps
+     - 31.2 ps, 50.9 ps (limits 45.5 ps and 60 ps)
+   * - power at the virus vector
+     - 282.96 mW
+     - 282.96 mW
+   * - ``tool:`` rows, IR VDD / VSS and M4.W.3
+     - 2.03% / 2.414%, 1,011
+     - 2.03% / 2.414%, 1,011
+
+The partition's second sign-off in the same make gave the same verdict and
+figures as its first (SIGNOFF PASS, 29 passed). The ``levels`` check passes
+on that run. With the engine open on the two ``tool:`` rows, ``signoff run
+--release``, which the hand-off runs only where both levels pass, was not
+run.
+
+Own checks
+----------
+
+``make own-checks`` ran from 12:13 on the final databases of both levels::
+
+    PASS scan_shift: dice_gather, every chain returns its pattern at its length (30 s)
+    PASS scan_shift: dice_engine, every chain returns its pattern at its length (792 s)
+    PASS bist_tap: done 1 after 23 status reads and 25248 cycles, fail map 00000000000 (256 s)
+    fault: 0 of 3 cases missed
+    PASS core utilization: 65.5% of a 12635 um2 core, 41470 instances counted
+    PASS outline aspect: 135.11 x 97.20 um, 1.390:1 against 1.4:1 within 0.05
+    PASS core utilization: 81.4% of a 108083 um2 core, 91558 instances counted
+    PASS clock skew: SS spread 69.8 ps over 4620 sinks, limit 80 ps
+    FAIL clock skew: SS spread 141.9 ps over 17507 sinks, limit 100 ps
+    PASS clock skew: FF spread 54.3 ps over 4620 sinks, limit 80 ps
+    PASS clock skew: FF spread 100.0 ps over 17507 sinks, limit 100 ps
+    flat: SS func setup 3.2 ps (0 failing), hold 12.0 ps (0 failing), crossings setup 19.3 ps, hold 48.3 ps, skew 141.9 ps
+    flat: SS shift setup 24.0 ps (0 failing), hold 12.0 ps (0 failing), crossings setup 61.9 ps, hold 48.3 ps, skew 141.9 ps
+    FAIL flat timing: SS func skew 141.9 ps through the hierarchy, limit 100 ps, SS shift skew 141.9 ps through the hierarchy, limit 100 ps, SS bist skew 141.9 ps through the hierarchy, limit 100 ps
+    flat: FF func setup 206.0 ps (0 failing), hold 3.5 ps (0 failing), crossings setup 343.9 ps, hold 18.7 ps, skew 100.0 ps
+    PASS flat timing: FF func, shift, bist, setup and hold slack at least 0 and skew within its limits
+
+The other own checks, from the same make::
+
+    PASS engine_ir: VDD worst 1.725% against 1.8% (vias feed)
+    PASS engine_ir: VSS worst 1.767% against 1.8% (vias feed)
+    PASS slvt_share: SLVT share 1.66% of 39299 cells, limit 28.00%
+    PASS slvt_share: SLVT share 4.78% of 82107 cells, limit 28.00%
+    PASS dice_engine-netlist (32 s)
+
+Flat timing meets setup and hold in every mode at SS and FF, and the
+crossings keep +19.3 ps of setup and +18.7 ps of hold. The engine's own
+sinks fail the skew limit at SS, and so does the skew through the
+hierarchy, by the same 141.9 ps; at FF the spread sits at the limit.
+
+Skew of the engine's own sinks
+------------------------------
+
+The spread comes from twelve registers, ``u_remap.accumulator[48:59]``
+behind clock gate ``_72547_``, at 791.2 to 796.4 ps at SS. Every other
+sink of the engine lies between 654.6 ps (the hash code SRAM of way 0)
+and 741 ps. On ``b8`` the same registers are clocked at 709.7 ps at the
+same point of their path. Both builds share the placement and the clock
+tree up to the tree stage and part from the global route on. Traced stage
+by stage at SS, two nets on the path are routed longer in the release
+engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - ``b8``
+     - ``release-1``
+   * - ``net11691``, repair buffer ``wire11691`` (BUFx3) into ``clkbuf_leaf_8``
+     - 23.1 fF, 125.5 ps slew at the leaf's input
+     - 33.7 fF, 206.0 ps
+   * - gate ``_72547_``'s output into ``clkbuf_0__42126_``
+     - 78.2 ps slew
+     - 155.7 ps slew
+   * - arrival at ``clkbuf_1_1__f__42126_``'s output
+     - 709.7 ps
+     - 792.8 ps
+
+The clock stage (6_4_clock) had already brought every cell on the twelve
+registers' own branch to SLVT; the six balancing buffers above them are
+shared with 1,746 sinks, and at SLVT they would take about 20 ps off. No
+change of flavour reaches the 42 ps needed, so the fix is a routing ECO on
+those two nets (a stronger driver, or the nets routed again without the
+detour), and the stages after it. It has not been run on the release
+database.
+
+Hand-off
+--------
+
+``make handoff`` followed at 12:34 and ended at 12:44 with the views of both
+levels, the insertion delay, the view ratios, the crossing table, the view
+comparison, the IR maps and the pictures (``doc/img``). The make ended with
+status 1, from the two failing skew checks above. From its log::
+
+    delay: SS core_clk at the engine's flip-flops: 17498 pins, mean 640.8 ps, 568.5 to 796.5 ps
+    delay: FF core_clk at the engine's flip-flops: 17498 pins, mean 390.9 ps, 345.7 to 496.2 ps
+    ratio: SS 148 outputs, earliest over the view's arc 0.861 to 0.903 (resp_mask[4] lowest), earliest over latest from 0.830, 8 outputs untimed
+    compare: SS setup, inputs, 521 ports, worst flat 20.6 ps, worst view 14.3 ps, view less flat -30.9 to +536.3 ps
+    compare: FF hold, inputs, 519 ports, worst flat 16.4 ps, worst view 23.5 ps, view less flat +5.3 to +14.1 ps
+    compare: FF hold, outputs, 518 ports, worst flat 44.4 ps, worst view 62.8 ps, view less flat +11.5 to +19.1 ps
+
+The engine's hand-off view reads setup at its inputs up to 30.9 ps
+pessimistic and hold up to 19.1 ps optimistic against flat timing; the
+integration notes tell the accelerator's top to keep that much hold margin
+on the engine's outputs.
+The partition view's earliest output stays at 0.861 of its arc or more at
+every corner, above the 0.84 early derate of the engine's constraints.
+
+What the run leaves open
+------------------------
+
+- The engine's own clock sinks spread 141.9 ps at SS against 100 ps, and
+  so does the skew through the hierarchy (above). The fix is a routing ECO
+  on two clock nets.
+- The sign-off command's ``ir`` and ``drc`` rows at the engine, each with
+  its ``tool:`` reason in ``signoff/pending``.
+- The clock-branch stage's guards (design review I1 to I3).

@@ -132,4 +132,4 @@ crossing-2,101453f (b8),both,"crossings between the engine and the partitions ti
 eelec-5,working tree on 636733a (b9),dice_engine,"electrical stage from the b2 stage in with the incremental route opened before the kept routes load (usage counted), 12 threads",-29.8,,-18.8,494,,,,"edits routed with 29.31% demand and 494 overflowed tracks; the first hold repair stopped on GRT-0183 (heap underflow in 3D maze routing); change not kept"
 viewmin-2,working tree on cd2bff3,dice_gather,"earliest arrival over the view's own clock-to-output arc at 3 fF, SS, TT and FF, routed partition of signoff-17 (make view-min-ratio)",,,,,,,,"0.861 to 0.904 at SS, 0.874 to 0.909 at TT, 0.877 to 0.914 at FF; the engine's 0.84 stays under each; earliest over the script's own latest reads from 0.830 at SS"
 signoff-26,c839137 (partition of signoff-17),dice_gather,"release bars (signoff run --release) on the partition of signoff-17, 4 jobs",3.25,0.0,2.0,0,0,5406,39293,"SIGNOFF PASS: 30 passed, not applicable frozen, antenna, rebuilt, levels; 17 min; the engine is not run under the release bars while its two tool rows are open"
-release-1,3562430 and d700792,both,"make signoff from an empty build folder, THREADS=6, -j2, three starts (runs/release-1.rst)",-11.52,-16.77,5.2,0,1011,,82107,"partition SIGNOFF PASS (29 passed; setup +2.42 ps SS, hold +2.46 ps FF); engine SIGNOFF FAIL (26 passed; slack fails on the enable of clock gate _72609_ at -11.52 ps and the crossing table_word[160] into partition 0 at -5.2 ps; ir and drc tool rows open as before); engine 6_2_grt_repair stopped twice on GRT-0228 before d700792; own checks not finished in the session"
+release-1,"3562430, d700792 and 7f37c4e",both,"make signoff from an empty build folder, THREADS=6, -j2, four starts (runs/release-1.rst)",3.16,0,5.05,0,1011,,82107,"partition SIGNOFF PASS (29 passed; setup +2.42 ps SS, hold +2.46 ps FF); engine SIGNOFF OPEN (27 passed; only the ir and drc tool rows open; setup +3.16 ps SS, hold +5.05 ps FF) after the clock-branch stage of 7f37c4e, its first sign-off at d700792 having failed slack at -11.52 ps on clock gate _72609_ and the crossing table_word[160]; own checks: flat setup +3.2 ps SS, hold +3.5 ps FF, crossings +19.3/+18.7 ps; scan 38 chains, BIST and stuck-bit cases, SLVT 1.66%/4.78%, engine IR own 1.725%/1.767% pass; FAIL clock skew of the engine's own sinks 141.9 ps at SS (100.0 ps FF) and skew through the hierarchy 141.9 ps at SS, from u_remap.accumulator[48:59] behind _72547_ on two clock nets routed longer than on b8"

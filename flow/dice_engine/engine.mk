@@ -233,7 +233,8 @@ $(ENGINE)/6_5_vt_setup.odb: $(ENGINE)/$(ENGINE_VT_IN).odb $(ENGINE)/$(ENGINE_VT_
 # into partition 0's tbl_data[160] at -5.3 ps, every gate of both at the
 # fastest flavour; the gate's branch holds 1,551 sinks, so the stage may
 # move cells with up to 5,000 below them (never above a partition's clock
-# pin), each kept only where no other endpoint loses setup.
+# pin), each kept only where the worst slack does not drop and the other
+# endpoints' summed shortfall from the margin does not grow.
 ENGINE_VT_CLOCK_SINKS = 5000
 $(ENGINE)/6_5_vt_clock.odb: $(ENGINE)/6_5_vt_setup.odb flow/scripts/eco_vt_clock.tcl $(ENGINE_OPEN)
 	@echo "vt eco, clock branches: dice_engine"
