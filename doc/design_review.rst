@@ -604,7 +604,10 @@ partition cycle model are described in the Models document and pass in
        path are routed longer than on ``b8``.
      - serious
      - The own skew and flat timing checks fail at SS in ``release-1``
-       (100.0 ps at FF). A routing ECO on the two nets is needed; see the
-       run record.
-     - ``release-1``
+       (100.0 ps at FF). A routing ECO on the two nets (``release-2``)
+       brought the spread to 70.2 ps at SS and 44.4 ps at FF, but its
+       detailed route stopped on a scan enable pin without access, lost
+       the routed wires and ended a full route at 26 violations, so it is
+       not part of the flow.
+     - ``release-1``, ``release-2``
      - open

@@ -903,8 +903,10 @@ the engine's own. Twelve accumulator registers
 (``u_remap.accumulator[48:59]``, behind clock gate ``_72547_``) are clocked
 at up to 796.5 ps at SS, because two clock nets on their path are routed
 longer than on ``b8``. Every cell of their own branch is already at the fast
-flavour, so the skew needs a routing ECO on those two nets, which has not
-been run on the release database.
+flavour, so the skew needs a routing ECO on those two nets. One with
+stronger drivers and fresh routes met the limit (70.2 ps at SS,
+``release-2``), but its detailed route could not run as an ECO on this
+engine and ended at 26 router violations, so it is not part of the flow.
 
 Each partition's view has one arc per output, written from the latest path
 with the late derate, while the earliest path is 0.861 to 0.915 of that

@@ -179,23 +179,6 @@ $(ENGINE)/6_3_route.spef: $(ENGINE)/6_3_route.odb flow/scripts/extract.tcl flow/
 	@echo "extract: dice_engine"
 	$(ENGINE_BACK_ENV) STAGE_IN=6_3_route $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ENGINE)/logs/6_3_extract.log
 
-# Clock nets with a slow edge at a load, after the detailed route
-# (flow/scripts/eco_clock_nets.tcl): the driver takes a stronger size and
-# its nets a fresh global and detailed route. The release run's global route
-# took net11691 (repair buffer wire11691 into clkbuf_leaf_8) over 190 um of
-# guides, where a fresh route takes 54 um, and the accumulator gate
-# _72547_'s output net over 68 um against 35, so the twelve registers behind
-# the gate came 42 ps too late for the engine's 100 ps skew limit at SS
-# while every cell of their branch was already at the fastest flavour.
-ENGINE_CLOCK_NET_SLEW_PS = 120
-$(ENGINE)/6_3_clock_nets.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco_clock_nets.tcl $(ENGINE_OPEN)
-	@echo "clock nets: dice_engine"
-	$(ENGINE_BACK_ENV) CORNERS=SS ECO_CLOCK_NET_SLEW_PS=$(ENGINE_CLOCK_NET_SLEW_PS) ECO_CLOCK_NET_MAX=8 DRT_END_ITERATION=$(ENGINE_DRT_END_ITERATION) \
-	  SPEF_IN=6_3_route STAGE_IN=6_3_route STAGE_OUT=6_3_clock_nets $(OPENROAD) flow/scripts/eco_clock_nets.tcl 2>&1 | tee $(ENGINE)/logs/6_3_clock_nets.log
-$(ENGINE)/6_3_clock_nets.spef: $(ENGINE)/6_3_clock_nets.odb flow/scripts/extract.tcl flow/scripts/names.tcl $(ENGINE_OPEN)
-	@echo "extract: dice_engine clock nets"
-	$(ENGINE_BACK_ENV) STAGE_IN=6_3_clock_nets $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ENGINE)/logs/6_3_clock_nets_extract.log
-
 # Clock branches balanced by threshold voltage in place, on the detailed
 # route (flow/scripts/eco_clock_vt.tcl): the latest sinks sit behind clock
 # gates whose branches carry the gate's delay buffer and two leaf delay
@@ -215,12 +198,12 @@ $(ENGINE)/6_3_clock_nets.spef: $(ENGINE)/6_3_clock_nets.odb flow/scripts/extract
 # 101.7 ps against the engine's first sink (own-13), so the pins come to
 # within 2 ps; the crossings out of the partitions keep 11.7 ps of hold at FF
 # in flat timing. No wire changes, so the stage keeps the route's SPEF.
-$(ENGINE)/6_4_clock.odb: $(ENGINE)/6_3_clock_nets.odb $(ENGINE)/6_3_clock_nets.spef flow/scripts/eco_inplace.tcl flow/scripts/eco_clock_vt.tcl $(ENGINE_OPEN)
+$(ENGINE)/6_4_clock.odb: $(ENGINE)/6_3_route.odb $(ENGINE)/6_3_route.spef flow/scripts/eco_inplace.tcl flow/scripts/eco_clock_vt.tcl $(ENGINE_OPEN)
 	@echo "clock threshold voltages: dice_engine"
 	$(ENGINE_BACK_ENV) CORNERS=SS ECO_CLOCK_VT_CLOCK=core_clk ECO_CLOCK_VT_LATE_PS=50 ECO_CLOCK_VT_EARLY_PS=35 ECO_CLOCK_VT_PARTITION_PS=2 \
-	  SPEF_IN=6_3_clock_nets STAGE_IN=6_3_clock_nets STAGE_OUT=6_4_clock $(OPENROAD) flow/scripts/eco_inplace.tcl 2>&1 | tee $(ENGINE)/logs/6_4_clock.log
-$(ENGINE)/6_4_clock.spef: $(ENGINE)/6_4_clock.odb $(ENGINE)/6_3_clock_nets.spef
-	cp $(ENGINE)/6_3_clock_nets.spef $@
+	  SPEF_IN=6_3_route STAGE_IN=6_3_route STAGE_OUT=6_4_clock $(OPENROAD) flow/scripts/eco_inplace.tcl 2>&1 | tee $(ENGINE)/logs/6_4_clock.log
+$(ENGINE)/6_4_clock.spef: $(ENGINE)/6_4_clock.odb $(ENGINE)/6_3_route.spef
+	cp $(ENGINE)/6_3_route.spef $@
 
 # Threshold-voltage ECO on a routed stage, as in the partition
 # (flow/scripts/eco_vt.tcl): no net is routed again. Partition 0's earlier
