@@ -90,12 +90,27 @@ sign-off) passes::
      - 0
      - 26
 
+The engine's sign-off ran from 15:01 to 15:58 and gave the same verdict as
+``release-1``'s, with slack, electrical, clocks, routing and LVS passing and
+only the two ``tool:`` rows open::
+
+    SIGNOFF OPEN dice_engine (not signed off): 27 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's sign-off in the same make is SIGNOFF PASS (29 passed). The
+router's 26 violations are not in the sign-off's view: 18 of them are on
+``net11691`` itself (eleven shorts, most on M6 along y = 239.7 um between
+x = 131 and 164 um, where its fresh route runs beside ``net27507``), and the
+sign-off's ``drc`` check ran its deck on 219 of the die's 1,092 windows and
+its ``routing`` check on two tiles, none of them there. They are real
+shorts in the layout all the same.
+
 So the clock nets' route was the cause of the skew, and a fresh route of
 them fixes it. The stage is not kept in the flow, because its detailed
 route cannot run as an ECO on this engine: the stop on DRT-1231 takes the
-routed wires with it, the full route that follows does not converge to
-zero, and a database with router violations cannot be signed off. The flow
-stays at ``release-1``'s. A fix needs the scan enable pin's access settled
+routed wires with it, and the full route that follows ended with shorts on
+the very net that the stage repairs. The flow stays at ``release-1``'s. The
+own checks and ``make handoff`` of this run went on after the sign-off and
+are not part of this record. A fix needs the scan enable pin's access settled
 before the ECO's route (the same pin stopped ``eeco-1`` and ``eslew-1``), or
 the clock nets' detours avoided in the global route itself.
 
@@ -108,3 +123,11 @@ extraction), the two resizes together pulled the twelve registers to
 634.9 ps and broke hold at FF by up to 9.1 ps, while ICGx4 for ``_72547_``
 alone gave a spread of 86.5 ps at SS and 70.9 ps at FF with no loss of
 setup or hold.
+
+A last trial ran the stage on ``release-1``'s routed database with the
+scan enable net of that pin (``net11459``) dropped and routed again from
+the start, beside ``release-2``'s sign-off. Its first detailed route pass
+went past the point where every earlier try had stopped and reached 50%
+with 42 violations, without DRT-1231, when it was stopped by hand at 15:23
+because the machine's free memory had fallen to 2 GB. Whether that route
+ends clean is not known.
