@@ -34,7 +34,7 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure and caus
 | Mutants caught | 26 of 30 | partition 30 of 30, engine 29 of 30 (the survivor changes no engine output) | `release-1` |
 | Outline | partition 13,133 um2, ratio 1.3 to 1.5; engine 108,084 um2 | 135.108 x 97.20 um (1.39); 279.936 x 386.10 um | `release-1` |
 
-Closed: the specification, the RTL (frozen) with its testbenches, coverage and mutants, both syntheses, both levels to GDS from an empty build folder in one `make signoff`, the partition with SIGNOFF PASS, the engine with every check of the sign-off command passing but its two `tool:` rows, flat timing through the hierarchy, scan, BIST and the stuck-bit cases on the final netlists, the hand-off views of both levels, the IR document with its maps ([doc/power.rst](doc/power.rst)) and the integration notes ([doc/integration.rst](doc/integration.rst)). The earlier engine build `b8` met the skew limit too (77.6 ps, `own-14`), on an older global route.
+Closed: the specification, the RTL (frozen) with its testbenches, coverage and mutants, both syntheses, both levels to GDS from an empty build folder in one `make signoff`, the partition with SIGNOFF PASS, the engine with every check of the sign-off command passing but its two `tool:` rows, flat timing through the hierarchy, scan, BIST and the stuck-bit cases on the final netlists, the hand-off views of both levels, the IR document with its maps ([doc/power.rst](doc/power.rst)) and the integration notes ([doc/integration.rst](doc/integration.rst)). The earlier engine build `b8` met the skew limit (77.6 ps, `own-14`) on an older global route.
 
 Open, with what each needs:
 - The engine's clock skew at SS. Twelve accumulator registers behind clock gate `_72547_` are clocked 42 ps after the limit allows, because two clock nets on their path come out of the release run's global route longer than on `b8` (33.7 fF against 23.1 fF into leaf `clkbuf_leaf_8`, and 155.7 ps against 78.2 ps of slew at the gate's output). Every cell of their branch is already at SLVT. A routing ECO on the two nets met the limit (70.2 ps at SS, 44.4 ps at FF, run `release-2` ([runs/release-2.rst](runs/release-2.rst)) on commit `f8efb04`), and its engine sign-off is SIGNOFF OPEN on the same two `tool:` rows, but its detailed route stopped on a scan enable pin without an access point, lost the routed wires and ended a full route at 26 router violations, eleven of them shorts on the repaired clock net itself that the sign-off's sampled windows do not reach, so the flow keeps `release-1`'s route and the ECO is not part of it.
