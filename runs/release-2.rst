@@ -109,8 +109,23 @@ them fixes it. The stage is not kept in the flow, because its detailed
 route cannot run as an ECO on this engine: the stop on DRT-1231 takes the
 routed wires with it, and the full route that follows ended with shorts on
 the very net that the stage repairs. The flow stays at ``release-1``'s. The
-own checks and ``make handoff`` of this run went on after the sign-off and
-are not part of this record. A fix needs the scan enable pin's access settled
+own checks of this run, which followed the sign-off, all pass::
+
+    PASS scan_shift: dice_engine, every chain returns its pattern at its length (813 s)
+    PASS bist_tap: done 1 after 23 status reads and 25248 cycles, fail map 00000000000 (282 s)
+    PASS clock skew: SS spread 70.2 ps over 17507 sinks, limit 100 ps
+    PASS clock skew: FF spread 44.4 ps over 17507 sinks, limit 100 ps
+    PASS engine_ir: VSS worst 1.767% against 1.8% (vias feed)
+    PASS slvt_share: SLVT share 4.68% of 82107 cells, limit 28.00%
+    flat: SS func setup 3.5 ps (0 failing), hold 12.3 ps (0 failing), crossings setup 23.6 ps, hold 49.9 ps, skew 87.1 ps
+    flat: FF func setup 203.7 ps (0 failing), hold 3.5 ps (0 failing), crossings setup 344.0 ps, hold 18.4 ps, skew 76.1 ps
+    PASS flat timing: SS func, shift, bist, setup and hold slack at least 0 and skew within its limits
+    PASS flat timing: FF func, shift, bist, setup and hold slack at least 0 and skew within its limits
+
+with the three stuck-bit cases failing and naming their macros, as they
+must. Its ``make handoff`` was still running when this record was
+written. The route's shorts are what stands between this database and
+the ``release-1`` flow's place. A fix needs the scan enable pin's access settled
 before the ECO's route (the same pin stopped ``eeco-1`` and ``eslew-1``), or
 the clock nets' detours avoided in the global route itself.
 
