@@ -216,10 +216,11 @@ The ingress holds two configuration slots. NEXT holds the chunk whose
 dictionary is open or waits for its table load, and CURRENT holds the chunk
 whose codes are being translated. NEXT moves to CURRENT when CURRENT's last
 code beat has been accepted, every one of its responses has reached the
-egress, every partition is idle and NEXT's dictionary is complete. The expected chunk of a code
-beat is CURRENT while CURRENT's last code beat has not been accepted, and
-NEXT otherwise. After a core reset and after a BIST run the ingress discards
-beats until a configuration packet.
+egress, every partition is idle and NEXT's dictionary has been evaluated into
+the remap buffer. The expected chunk of a code beat is CURRENT while
+CURRENT's last code beat has not been accepted, and NEXT otherwise. After a
+core reset and after a BIST run the ingress discards beats until a
+configuration packet.
 
 A dictionary ends at ``in_last`` or when the configured size has been
 received, whichever comes first. Every lane of a page is an entry, up to the
@@ -252,7 +253,7 @@ applies. Counters are the status beat's fields.
    * - Configuration
      - NEXT's dictionary is complete, CURRENT's last code beat accepted or
        no CURRENT
-     - Waits at the port (``in_ready`` 0) until NEXT moves to CURRENT
+     - Waits at the port until NEXT moves to CURRENT
      - 
    * - Configuration
      - NEXT's dictionary is complete, CURRENT's last code beat not accepted
@@ -288,15 +289,20 @@ applies. Counters are the status beat's fields.
        has ended. ``in_last`` ends the chunk's codes
      - 
 
+In this table a dictionary is open from its configuration packet until it
+ends at the port, and complete after that. A beat that waits is held in the
+ingress port, which takes it and one more beat before ``in_ready`` falls.
+
 ``in_last`` is ignored on a configuration packet. The parity of a code beat
 is ``in_kind[0]``. You must alternate the parity bit from one configuration
 to the next, which the engine does not check.
 
 A cancelled dictionary is drained before it is cleared. Full pages that it
 has already sent stay sent, its partial page is dropped, none of its pages
-carries ``out_last``, and a status beat with the cancelled bit follows. An
-abandoned NEXT has already sent its pages and status beat, and only its table
-is dropped.
+carries ``out_last``, and a status beat with the cancelled bit follows.
+While a cancelled dictionary drains, every beat waits at the port, and NEXT
+is then free. An abandoned NEXT has already sent its pages and status beat,
+and only its table is dropped.
 
 Output beat kinds
 -----------------
@@ -430,11 +436,11 @@ Resets at the engine ports
      - ``in_ready`` and ``out_valid`` fall within 3 cycles after
        ``core_rst_n`` falls and stay 0 while the core is in reset. No beat is
        transferred before the seventh rising edge after ``core_rst_n``
-       rises, and ``in_ready`` is 1 by the eighth (the synchroniser may take
-       one edge more to resolve). The ingress then discards beats
-       until a configuration packet. The TAP, its instruction and BIST_CTRL
-       are unchanged. A BIST run is aborted and BIST_STATUS reads done 0
-       within 3 TCK periods.
+       rises, and ``in_ready`` is 1 at the seventh, so a beat offered there
+       is taken (the eighth when the synchroniser resolves late). The
+       ingress then discards beats until a configuration packet. The TAP,
+       its instruction and BIST_CTRL are unchanged. A BIST run is aborted
+       and BIST_STATUS reads done 0 within 3 TCK periods.
    * - ``trst_n`` alone
      - 2 periods of a running ``tck``
      - The TAP enters Test-Logic-Reset with IDCODE selected, BIST_CTRL reads
@@ -452,7 +458,9 @@ The beats transferred between the fall of ``core_rst_n`` and the fall of
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1. Its instruction register is 4 bits wide and
+The TAP follows the IEEE 1149.1 controller, instruction register and BYPASS
+and IDCODE registers. It has no boundary-scan register, and EXTEST and
+SAMPLE/PRELOAD select BYPASS. Its instruction register is 4 bits wide and
 captures ``4'b0001``. ``tdo`` changes on the falling edge of ``tck``, and
 every register shifts bit 0 first. Test-Logic-Reset, whether reached through
 ``trst_n`` or through ``tms``, selects IDCODE and sets the BIST request to 0.
@@ -504,13 +512,13 @@ every register shifts bit 0 first. Test-Logic-Reset, whether reached through
 
 The engine starts a memory BIST run when the request level is 1 and the
 engine is idle, provided it has seen the level at 0 since its last core reset
-or since its last run started. Idle means that no configuration is held, the
-expression unit, the hash and the egress are empty, the hash clear has ended
-and every partition is idle. A request waits while the engine is busy, so you
-stop the traffic first. During a run ``in_ready`` and ``out_valid`` are 0.
-After a run the held configuration and the loaded table are gone and the
-ingress discards beats until a configuration packet. A result is valid only
-when no core reset was asserted after the request.
+ended or since its last run started. Idle means that no configuration is
+held, the expression unit, the hash and the egress are empty and every
+partition is idle. A request waits while the engine is busy, so you stop the
+traffic first. During a run ``in_ready`` and ``out_valid`` are 0. After a run
+the held configuration and the loaded table are gone and the ingress discards
+beats until a configuration packet. A result is valid only when no core reset
+was asserted after the request.
 
 Scan
 ----
@@ -585,11 +593,13 @@ Partition ports
    * - ``bist_start``
      - in
      - 1
-     - One-cycle pulse that starts March C- on all eight banks
+     - One-cycle pulse that starts March C- on all eight banks. It may come
+       in the cycle in which ``bist_enable`` rises
    * - ``bist_done``
      - out
      - 1
-     - 1 from the end of a run until the next start or reset
+     - 1 from the end of a run until the next start or reset. It falls at
+       the edge after the one that takes ``bist_start``
    * - ``bist_fail``
      - out
      - 8
@@ -610,8 +620,9 @@ and reads no bank. Old code ``c`` is held in bank ``c[3:1]``, word
 ``c[11:4]``, half ``c[0]`` (bits 15 to 0 for half 0).
 
 The table is written only while ``idle`` is 1, and no request is sent from
-the first ``tbl_valid`` of a load until one cycle after its last. Requests are
-not sent while ``bist_enable`` is 1.
+the first ``tbl_valid`` of a load until one cycle after its last. The first
+request may be sent at the edge after the one that takes the last
+``tbl_valid``. Requests are not sent while ``bist_enable`` is 1.
 
 Lanes whose codes share a word are served by one read, and every such lane
 gets the word's entry. Requests to different words of one bank are read in
@@ -621,9 +632,11 @@ that reads a bank is transferred 7 cycles after its request, against the
 specification's limit of 10. A beat that reads no bank (every lane masked or
 out of range) can come back sooner, but never ahead of an earlier beat.
 
+``core_rst_n`` low at one rising edge of ``core_clk`` resets the partition.
 The partition registers ``core_rst_n`` at its port, and its registers are
 reset at the following edge. ``req_ready`` and ``resp_valid`` are 0 in every
 cycle in which the registered reset is asserted, so no beat is transferred at
 an edge at which the partition enters reset. ``idle`` is 0 in those cycles
 too, so a table write is never lost to the reset. After a reset ``idle`` is 1
-and ``bist_done`` is 0.
+and ``bist_done`` is 0. A reset leaves the table as written, and a BIST run
+overwrites it.

@@ -385,12 +385,9 @@ Limits
 The reference model has no timing. It cannot say which beats the engine
 produces around a core reset in mid-traffic, so ``Engine.reset`` only drops
 the chunks in progress, and a testbench that resets in mid-traffic checks
-the beats after the next configuration packet. The specification lets the
-ingress stop feeding a dictionary as soon as it is cancelled, so up to two
-buffered pages of entries may never reach the hash. For a cancelled
-dictionary the engine's pages are then a prefix of the model's, and its new
-size and unrecorded count are at most the model's. The cycle model has no
-table load, reset, BIST or ``resp_ready`` back-pressure, and it is compared
-with the RTL only on full-mask beats of codes below 4,096. The Murphi models
-are reduced as listed in their sections, and none of them covers BIST, scan
-or the TAP.
+the beats after the next configuration packet. For a cancelled dictionary
+the engine's pages, new size and unrecorded count equal the model's. The
+cycle model has no table load, reset, BIST or ``resp_ready`` back-pressure,
+and it is compared with the RTL only on full-mask beats of codes below 4,096.
+The Murphi models are reduced as listed in their sections, and none of them
+covers BIST, scan or the TAP.

@@ -294,7 +294,9 @@ New values are packed sixteen to a page in code order. A status beat follows
 a dictionary's last page when the configuration asks for it, and always
 follows a cancelled dictionary. Code beats and pages share the output port.
 Each kind keeps its own order, and the interleave between the two is free.
-While both are running, pages take at most one output beat in seventeen.
+Pages and status beats go ahead of code beats. A page needs sixteen new
+values, so over a long run pages take at most one output beat in seventeen,
+and pages held during an egress stall leave back to back.
 
 Pipelines and latencies
 -----------------------
@@ -347,8 +349,9 @@ range) can come back sooner, but never ahead of an earlier beat.
      - 7 cycles without conflicts, 8 codes a cycle on sorted and clustered
        codes, at least 6 on random codes
    * - Engine code path
-     - 32 codes a cycle. The distribution and egress stages add to the
-       partition's 7 cycles and are not limited
+     - 32 codes a cycle on sorted codes and at least 24 on random codes.
+       The distribution and egress stages add to the partition's 7 cycles
+       and are not limited
    * - Memory BIST run
      - about 20,500 cycles of March C- on the 2,048-word macros, then the
        2,048-cycle hash clear
@@ -370,14 +373,15 @@ The load of NEXT starts when all three of these hold:
 * All four partitions are idle.
 
 Code beats of CURRENT are passed to the partitions only after its load has
-ended. A code beat of the expected chunk that arrives before then waits at
-the port, which is bounded because the dictionary is already complete.
+ended. A code beat of the expected chunk that arrives before then is held
+in the ingress port. The wait is bounded because the dictionary is already
+complete.
 
 You must send a chunk's whole dictionary before its first code beat, and you
 must alternate the parity bit from one configuration to the next. The engine
 does not check the alternation. You must not send the configuration for
 chunk N+2 before chunk N's last code beat. Once that beat has been accepted,
-the packet waits at the port until NEXT has moved to CURRENT.
+the packet is held in the ingress port until NEXT has moved to CURRENT.
 
 A dictionary ends at ``in_last`` or when the configured size has been
 received, whichever comes first. Every lane of a page counts as an entry, up
@@ -402,12 +406,13 @@ of each beat in each state.
 * Both held chunks are abandoned, and the ingress discards beats until the
   next configuration packet.
 
-Cancelling a dictionary drains it first. The ingress stops feeding entries,
-waits until the expression unit and the hash are empty, and then pulses
-``cancel``. That clears the stash, the in-flight list, the code counter, the
-remap accumulator and the partial egress page, and frees the configuration
-slot. Full pages that have already been sent stay sent, no page carries
-``out_last``, and a status beat with the cancelled bit follows.
+Cancelling a dictionary drains it first. The ingress feeds the entries that
+it has already taken, waits until the expression unit and the hash are
+empty, and then pulses ``cancel``. That clears the stash, the in-flight
+list, the code counter, the remap accumulator and the partial egress page,
+and frees the configuration slot. Full pages that have already been sent
+stay sent, no page carries ``out_last``, and a status beat with the cancelled
+bit follows.
 
 The following rules settle the cases found in the second review.
 
@@ -632,10 +637,10 @@ BIST request after a reset
 A core reset must not start a BIST run while the TAP request still reads 1
 from an earlier run. The request synchroniser therefore has no reset, and
 the minimum core reset flushes it, so the core sees the true level from its
-first cycle out of reset. The core arms on a 0 seen since its own reset or
-since its last run started, and it starts a run only on a 1 while armed.
-Starting a run clears the arm, so a request left at 1 never starts a second
-run.
+first cycle out of reset. The core arms on a 0 seen since its own reset
+ended or since its last run started, and it starts a run only on a 1 while
+armed. Starting a run clears the arm, so a request left at 1 never starts a
+second run.
 
 Memory BIST
 -----------
