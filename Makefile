@@ -325,6 +325,12 @@ xprop-fault: $(GATHER)/1_synth.v
 	tests/faults/xprop_dice_gather.sh $(BUILD)/own-checks/xprop-fault
 	tests/faults/xprop_cells.sh $(BUILD)/own-checks/xprop-cells-fault $(GATHER)/1_synth.v
 
+# TAP reset release and BIST re-arm cases on the RTL, or on a patched copy in TAP_RTL
+TAP_RTL ?= rtl
+.PHONY: tap-cases
+tap-cases:
+	tests/tap/run.sh --rtl $(TAP_RTL) --out $(BUILD)/tap-cases
+
 # SLVT share of the placed partition
 slvt: $(GATHER)/5_place.odb
 	SLVT_ODB=$(GATHER)/5_place.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
@@ -514,7 +520,7 @@ model:
 # its own log, and a failed step prints the end of it.
 CI_SOURCE_STEPS = test-gather test-engine mutants-gather mutants-engine coverage-gather coverage-engine
 CI_FLOW_STEPS = libs ci-flow ci-flow-fault early-gather engine-synth early-engine check-floorplan check-floorplan-fault \
-	xprop xprop-fault slvt slvt-fault partition-master-fault
+	xprop xprop-fault slvt slvt-fault partition-master-fault tap-cases
 CI_STEPS = $(CI_SOURCE_STEPS) $(CI_FLOW_STEPS)
 CI_SOURCE_THREADS := $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) - 1 : 1 )))
 CI_LOGS = $(BUILD)/ci-logs

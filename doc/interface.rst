@@ -446,7 +446,8 @@ Resets at the engine ports
      - The TAP enters Test-Logic-Reset with IDCODE selected, BIST_CTRL reads
        0 and BIST_STATUS reads 0. The ingress and egress are not disturbed,
        and a BIST run in progress completes. If the core's last run is done,
-       BIST_STATUS shows its result again within 3 TCK periods.
+       BIST_STATUS shows its result again within 3 TCK periods after the TAP
+       leaves Test-Logic-Reset.
    * - Both
      - Each its own
      - As for each alone. They may be released in either order, and no BIST
@@ -463,7 +464,9 @@ and IDCODE registers. It has no boundary-scan register, and EXTEST and
 SAMPLE/PRELOAD select BYPASS. Its instruction register is 4 bits wide and
 captures ``4'b0001``. ``tdo`` changes on the falling edge of ``tck``, and
 every register shifts bit 0 first. Test-Logic-Reset, whether reached through
-``trst_n`` or through ``tms``, selects IDCODE and sets the BIST request to 0.
+``trst_n`` or through ``tms``, selects IDCODE, sets the BIST request to 0 and
+holds BIST_STATUS at 0. If the core's last run is done, BIST_STATUS shows its
+result again within 3 TCK periods after the TAP leaves Test-Logic-Reset.
 
 .. list-table::
    :header-rows: 1

@@ -613,15 +613,18 @@ selected, sets the BIST request level to 0 and clears the status flag and
 the captured fail map.
 
 You must hold ``tms`` at 1 while ``trst_n`` rises and for the following
-``tck`` edge. The TAP then stays in Test-Logic-Reset whatever the release
-does to its registers, so the release of ``trst_n`` needs no timing against
-``tck``.
+``tck`` edge. The TAP then stays in Test-Logic-Reset, where every TAP
+register holds its reset value, the status flag and the fail map included,
+so the release of ``trst_n`` needs no timing against ``tck``. The status
+flag and the fail map are loaded at a TCK edge after ``tms`` has taken the
+controller out of Test-Logic-Reset.
 
 The core keeps running and its traffic is not disturbed. A BIST run in
 progress continues to its end. The request falling to 0 arms the core for
-the next request. When the core's done is 1 after a TAP reset, the TCK side
-sees it rise again and reloads the fail map, so BIST_STATUS shows the last
-run's result again within three TCK periods, provided the core has not been
+the next request. When the core's done is 1 after a TAP reset, or after
+Test-Logic-Reset reached through ``tms``, the TCK side sees it rise again and
+reloads the fail map, so BIST_STATUS shows the last run's result again within
+three TCK periods of leaving Test-Logic-Reset, provided the core has not been
 reset since.
 
 Both resets
@@ -670,8 +673,11 @@ until a configuration packet.
 
 The done flag crosses back to ``tck`` through ``dice_sync``. The 41-bit fail
 map is not synchronised bit by bit. The core holds it stable from before done
-rises until the next start or core reset, and the TCK side loads it once, at
-the TCK edge at which the synchronised done rises. BIST_STATUS reports done
+rises until the end of the next run or a core reset, and the TCK side loads
+it once, at the TCK edge at which the synchronised done rises. A start
+clears done but not the map. A request re-armed during a run can start the
+next run a few cycles after the end, so done may then be too short for the
+TCK side to see, but it is never shown with another run's map. BIST_STATUS reports done
 from a TCK flag that is set at that same edge and cleared when the
 synchronised done falls. A capture can therefore never read done together
 with a map that has not been loaded. A result is valid only when no core

@@ -80,9 +80,10 @@ module dice_mbist (
         end
     end
 
-    // Hold the fail map from the end of a run until the next start
+    // Hold the fail map from the end of a run until the end of the next. A start may follow a finish within
+    // a few cycles, and the TCK side loads the map as late as two TCK periods after done rises.
     always @(posedge clk) begin
-        if (rst || start) begin
+        if (rst) begin
             fail_q <= 41'd0;
         end else if (finish) begin
             fail_q <= {remap_fail, hash_fail, gather_fail};

@@ -143,9 +143,14 @@ module dice_tap (
         .sync_out(done_sync)
     );
 
-    // Load the fail map once, as done rises, so a later core reset cannot show a clean map as done
+    // Load the fail map once, as done rises, so a later core reset cannot show a clean map as done. Both
+    // registers stay clear in Test-Logic-Reset, so after trst_n rises the load comes on a timed edge once tms
+    // leaves that state, and no register leaves its reset at an edge of its own.
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
+            done_seen <= 1'b0;
+            fail_map <= 41'd0;
+        end else if (state == TEST_LOGIC_RESET) begin
             done_seen <= 1'b0;
             fail_map <= 41'd0;
         end else begin

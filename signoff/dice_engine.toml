@@ -87,7 +87,7 @@ reason = "asynchronous assertion, release synchronised by dice_reset_sync"
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 TAP reset: it clears every TAP register directly, and with TMS at 1 each register takes its reset value again at the first TCK edge after the release"
+reason = "IEEE 1149.1 TAP reset: it clears every TAP register directly, and with TMS at 1 across the release the controller stays in Test-Logic-Reset, where every TAP register holds its reset value"
 
 # BIST handshake between tck and core_clk. The routed netlist, where the
 # crossings are searched, names each register NAME_reg.

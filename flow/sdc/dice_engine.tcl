@@ -91,9 +91,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# trst_n clears the TAP directly. With TMS at 1 every TAP register takes its
-# reset value again at the first TCK edge, so only the assertion is bounded,
-# to half a TCK period.
+# trst_n clears the TAP directly. With TMS at 1 across the release the
+# controller stays in Test-Logic-Reset, where every TAP register holds its
+# reset value, so the release needs no timing against TCK and only the
+# assertion is bounded, to half a TCK period.
 set_max_delay [expr {$tck_period / 2}] -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
