@@ -166,10 +166,12 @@ module dice_gather_bank #(
     reg [2:0]          lead_q;
     reg [ROW_BITS-1:0] row_q;
 
+    // Finish a table write taken just before the reset, since the
+    // partition was idle when it took it
     always @(posedge clk) begin
         if (rst) begin
-            ce_q <= 1'b0;
-            we_q <= 1'b0;
+            ce_q <= table_write;
+            we_q <= table_write;
         end else begin
             ce_q <= table_write || queued || (advance && first_valid);
             we_q <= table_write;

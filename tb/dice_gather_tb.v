@@ -772,6 +772,45 @@ module dice_gather_tb;
         wait_idle();
     endtask
 
+    // Write one row a given number of edges before the edge that first samples core_rst_n low, reset, and read
+    // the row back. The rest of the table counts as lost, but a write taken while idle was 1 must stay.
+    task automatic write_before_reset(input int lead);
+        int         row;
+        bit [127:0] codes;
+        wait_idle();
+        row = random_below(256);
+        for (int lane = 0; lane < 16; lane++) begin
+            table_next[16*row + lane] = 16'(random_word());
+        end
+        $display("  row %0d written %0d edges before the first edge that samples core_rst_n low", row, lead);
+        fork
+            write_row(row);
+            begin
+                repeat (lead) begin
+                    @(drive_point);
+                end
+                pulse_reset(RESET_CYCLES);
+            end
+        join
+        wait_idle();
+
+        // Restore the written row in the table model, which the reset has cleared
+        for (int lane = 0; lane < 16; lane++) begin
+            table_model[16*row + lane] = table_next[16*row + lane];
+            table_loaded[16*row + lane] = 1'b1;
+            table_lost[16*row + lane] = 1'b0;
+        end
+
+        // Read every code of the row
+        for (int half = 0; half < 2; half++) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                codes[16*lane +: 16] = 16'(16*row + 8*half + lane);
+            end
+            send(codes, 8'hff, 1'b0);
+        end
+        wait_idle();
+    endtask
+
     // Set bits 15:12 in half of the lanes, which need no table
     function automatic bit [127:0] partly_out_of_range(input bit [127:0] codes);
         for (int lane = 0; lane < 8; lane += 2) begin
@@ -1201,6 +1240,11 @@ module dice_gather_tb;
         send({16'd0, 16'd1, 16'd2, 16'd3, 16'd4, 16'd5, 16'd6, 16'd15}, 8'hff, 1'b0);
         send({16'd4080, 16'd4081, 16'd4082, 16'd4083, 16'd4084, 16'd4085, 16'd4086, 16'd4095}, 8'hff, 1'b0);
         traffic(RANDOM, 200, ANY, 0, 1'b0);
+
+        $display("table write at the first edge that samples core_rst_n low, and at each of the three edges before it");
+        for (int lead = 0; lead < 4; lead++) begin
+            write_before_reset(lead);
+        end
     endtask
 
     task automatic run_reset_min();
