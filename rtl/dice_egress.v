@@ -188,12 +188,17 @@ module dice_egress (
         end
     end
 
+    // Take the unrecorded count at the end, or with a cancel's descriptor. The descriptor arrives two cycles
+    // after the ingress issues the cancel, the cycle in which the count of the hash, one stage behind, still
+    // holds the cancelled dictionary's value.
     always @(posedge clk) begin
         if (unit_rst || close_done) begin
             end_seen <= 1'b0;
             unrecorded <= 13'd0;
         end else if (dict_end) begin
             end_seen <= 1'b1;
+            unrecorded <= unrecorded_count;
+        end else if (describe && describe_cancel) begin
             unrecorded <= unrecorded_count;
         end
     end
@@ -236,11 +241,15 @@ module dice_egress (
     wire [4:0] send_count = page_count[5*send_page +: 5];
     wire [4:0] later_count = page_count[5*send_after +: 5];
     wire       fill_done = value_store & (fill_count == 5'd15);
-    wire       end_pages = close_start & ~desc_cancel & desc_pages & (fill_count == 5'd0);
-    wire       end_partial = close_start & ~desc_cancel & desc_pages & (fill_count != 5'd0);
+
+    // Take the fill register as a partial page only while it is not full. After a wrap it may be the oldest
+    // full page, still waiting for the port.
+    wire       fill_partial = (fill_count != 5'd0) & ~page_full[fill_page];
+    wire       end_pages = close_start & ~desc_cancel & desc_pages & ~fill_partial;
+    wire       end_partial = close_start & ~desc_cancel & desc_pages & fill_partial;
     wire       end_held = end_pages & page_full[fill_before];
     wire       end_empty = end_pages & ~page_full[fill_before];
-    wire       cancel_partial = close_start & desc_cancel & (fill_count != 5'd0);
+    wire       cancel_partial = close_start & desc_cancel & fill_partial;
 
     wire page_ready = page_full[send_page] & (page_last[send_page] | (later_count != 5'd0) | closing);
     wire status_ready = status_pending & (page_full == 3'b000);

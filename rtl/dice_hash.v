@@ -407,13 +407,22 @@ module dice_hash (
 
     // Count codes and unrecorded values
     reg [12:0] unrecorded_q;
+    reg        dict_end_q;
 
     always @(posedge clk) begin
         if (rst || discard || first_pop) begin
             code_count <= 13'd0;
-            unrecorded_q <= 13'd0;
         end else begin
             code_count <= code_count + {12'd0, miss};
+        end
+    end
+
+    // Clear the unrecorded count after the egress has taken it at the
+    // dictionary's end, so that a cancelled dictionary starts from 0
+    always @(posedge clk) begin
+        if (rst || discard || first_pop || dict_end_q) begin
+            unrecorded_q <= 13'd0;
+        end else begin
             unrecorded_q <= unrecorded_q + {12'd0, unrecorded};
         end
     end
@@ -453,7 +462,6 @@ module dice_hash (
     reg        value_valid_q;
     reg [31:0] value_data_q;
     reg        end_q;
-    reg        dict_end_q;
 
     always @(posedge clk) begin
         if (rst) begin

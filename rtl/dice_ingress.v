@@ -219,8 +219,10 @@ module dice_ingress (
     assign entry_last = slot_last[read_slot] & entry_final;
     assign entry_void = slot_void[read_slot];
 
-    // Dictionary cancel and abandon once the buffer and the units have drained
-    wire cancel_issue = canceling & (slot_valid == 2'b00) & quiet & (dict_outstanding == 2'd0);
+    // Dictionary cancel and abandon once the buffer and the units have drained.
+    // A cancel waits for the end of a table load, since it clears the count
+    // and the free flag of the remap buffer that the load reads.
+    wire cancel_issue = canceling & ~loading & (slot_valid == 2'b00) & quiet & (dict_outstanding == 2'd0);
     wire abandon_issue = next_valid & next_abandoned & next_complete & next_described & quiet & ~canceling;
     wire describe_close = next_valid & ~next_open & next_fed_last & ~next_described & ~canceling;
 

@@ -158,18 +158,34 @@
                  stimulus_end, expect_count[0], expect_count[1], expect_count[2], record_phase + 1);
     endtask
 
+    // Name a 16-bit field of the status beat
+    function automatic string status_field(input integer lane);
+        case (lane)
+            1: status_field = "configured size";
+            2: status_field = "effective size";
+            3: status_field = "new size";
+            4: status_field = "unrecorded values";
+            5: status_field = "dropped entries";
+            6: status_field = "discarded beats";
+            7: status_field = "parity mismatches";
+            8: status_field = "stream errors";
+            default: status_field = $sformatf("bits %0d:%0d", 16 * lane + 15, 16 * lane);
+        endcase
+    endfunction
+
     // Print the fields or lanes in which a beat differs
     task automatic show_difference(input integer which, input [511:0] want, input [511:0] got);
         integer lane;
         integer shown;
         shown = 0;
         if (which == 0) begin
-            $display("  status    expected                 received");
-            $display("  parity    %0d %24d", want[0], got[0]);
-            $display("  cancelled %0d %24d", want[1], got[1]);
+            if (want[1:0] != got[1:0]) begin
+                $display("  parity and cancelled bits expected %b received %b", want[1:0], got[1:0]);
+            end
             for (lane = 1; lane < 32; lane = lane + 1) begin
                 if (want[16*lane +: 16] != got[16*lane +: 16]) begin
-                    $display("  field %2d  %5d %24d", lane, want[16*lane +: 16], got[16*lane +: 16]);
+                    $display("  %0s expected %0d received %0d", status_field(lane), want[16*lane +: 16],
+                             got[16*lane +: 16]);
                 end
             end
         end else if (which == 1) begin

@@ -436,6 +436,78 @@ def case_reset():
     return case
 
 
+# Values drawn from a smaller pool, so that the chunk's table is not the identity
+def repeated_values(rng, count, distinct):
+    pool = distinct_values(rng, distinct)
+    return [rng.choice(pool) for _ in range(count)]
+
+
+# An empty dictionary cancelled during the table load of the one before it. Its configuration waits at the port
+# until that load starts, and the next configuration cancels it at once.
+def cancel_during_load(case, gap):
+    rng = case.random
+    plain = model.Program()
+    before = chunk(rng, 24, 0, 2 * 32, program=plain, values=repeated_values(rng, 24, 12))
+    case.beats([before["config"]] + before["pages"] + before["codes"])
+    case.drain()
+
+    loading_codes = random_codes(rng, 2 * 32, 5)
+    case.beat(config(plain, 5, 1, codes=loading_codes))
+    case.beats(pages(repeated_values(rng, 5, 3)))
+    if gap:
+        case.idle(gap)
+    case.beat(config(plain, 11, 0))
+    codes = list(range(64))
+    case.beat(config(plain, 43, 1, codes=codes))
+    case.beats(pages(repeated_values(rng, 43, 20)))
+    case.beats(code_beats(loading_codes, 1) + code_beats(codes, 1))
+    case.drain()
+
+
+# The same after a core reset, with the first dictionary ended early by in_last and held by the hash clear
+def cancel_during_first_load(case):
+    rng = case.random
+    plain = model.Program()
+    case.core_reset()
+    case.idle(20)
+    first_codes = list(range(64))
+    case.beat(config(plain, 56, 0, codes=first_codes))
+    case.beats(pages(repeated_values(rng, 16, 9)))
+    case.beat(config(plain, 33, 1))
+    codes = list(range(64))
+    case.beat(config(plain, 27, 0, codes=codes))
+    case.beats(pages(repeated_values(rng, 27, 14)))
+    case.beats(code_beats(first_codes, 0) + code_beats(codes, 0))
+    case.drain()
+
+
+# Five full pages whose dictionary ends, or is cancelled, while the output port is held, so that the egress holds
+# every page it can. The cancel waits until every entry has reached the hash.
+def pages_held(case, cancelled):
+    rng = case.random
+    plain = model.Program()
+    values = distinct_values(rng, 80)
+    case.core_reset()
+    case.idle(20)
+    case.hold_output(4000)
+    first = len(case.engine.dictionary)
+    if cancelled:
+        case.beat(config(plain, 1000, 1))
+        case.beats(pages(values, last=False))
+        case.idle(1000)
+        after = chunk(rng, 20, 0, 2 * 32, program=plain)
+        case.beats([after["config"]] + after["pages"] + after["codes"])
+    else:
+        codes = random_codes(rng, 2 * 32, 80)
+        case.beat(config(plain, 80, 1, codes=codes))
+        case.beats(pages(values) + code_beats(codes, 1))
+    case.drain()
+    sent = [beat for beat in case.engine.dictionary[first:] if beat.kind == model.KIND_PAGE][:5]
+    if [beat.last for beat in sent] != [0, 0, 0, 0, int(not cancelled)]:
+        raise SystemExit("stream: the model marks pages %s of the held dictionary as last"
+                         % [beat.last for beat in sent])
+
+
 def case_stream():
     case = Case("stream", 17)
     rng = case.random
@@ -543,6 +615,15 @@ def case_stream():
     following = chunk(rng, 12, 1, 2 * 32)
     case.beats([following["config"]] + following["pages"] + held["codes"] + following["codes"])
     case.drain()
+
+    # Cancel an empty dictionary inside the table load, right at its start and later
+    cancel_during_load(case, 0)
+    cancel_during_load(case, 150)
+    cancel_during_first_load(case)
+
+    # End and cancel a dictionary of five pages while out_ready is held at 0
+    pages_held(case, cancelled=False)
+    pages_held(case, cancelled=True)
     return case
 
 
@@ -775,6 +856,31 @@ def case_hash():
     if case.engine.hash.clears != 1 or case.engine.hash.epoch != 1:
         raise SystemExit("hash: the epoch did not wrap once (epoch %d, %d clears)"
                          % (case.engine.hash.epoch, case.engine.hash.clears))
+
+    # Leave values unrecorded and repeat them, once in a complete dictionary and once in a cancelled one
+    sequence, _ = stash_dictionary(rng, model.STASH_SIZE + 8)
+    sequence += distinct_values(rng, -len(sequence) % 8, avoid=sequence)
+    values = sequence + sequence
+    codes = rng.sample(range(len(values)), 2 * 32)
+    parity ^= 1
+    case.beats([config(plain, len(values), parity, codes=codes)] + pages(values) + code_beats(codes, parity))
+    case.drain(timeout=40000)
+    complete = case.engine.results[-1]
+    parity ^= 1
+    case.beat(config(plain, 4000, parity))
+    case.beats(pages(values, last=False))
+
+    # Let every entry reach the hash before the configuration that cancels the dictionary
+    case.idle(1000)
+    parity ^= 1
+    after = chunk(rng, 20, parity, 2 * 32, program=plain)
+    case.beats([after["config"]] + after["pages"] + after["codes"])
+    case.drain(timeout=40000)
+    cancelled = case.engine.results[-2]
+    sizes = [(result.new_count, result.unrecorded_count) for result in (complete, cancelled)]
+    if complete.unrecorded_count == 0 or sizes[0] != sizes[1]:
+        raise SystemExit("hash: new size and unrecorded values %s in the complete dictionary and %s in the "
+                         "cancelled one" % tuple(sizes))
     return case
 
 
