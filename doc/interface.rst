@@ -244,7 +244,8 @@ applies. Counters are the status beat's fields.
      - discarded beats
    * - Configuration
      - NEXT is free
-     - Taken in NEXT, discarding ends
+     - Taken in NEXT, discarding ends, once the egress has sent the previous
+       dictionary's pages and status beat
      - 
    * - Configuration
      - NEXT's dictionary is open
