@@ -6,6 +6,8 @@ Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator,
 
 ## Status
 
+**The RTL has changed since its last layout, so nothing below is signed off on the current RTL.** Six defects seen at the ports were mended after release 1.0, each with a test that failed before the mend and passes after it: a partition table write lost to a reset, a dictionary cancelled during a table load, the last page when all three page registers are full, a cancelled dictionary's unrecorded count, BIST_STATUS after a TAP reset released near a TCK edge, and the fail map after a BIST request re-armed during a run ([runs/release-3.rst](runs/release-3.rst)). The new layout of both levels on the mended RTL, run `release-3`, started from an empty build folder and had reached the partition's second ECO stage, after a detailed route with 0 violations, and the engine's global-route timing rounds, after a global route without overflow, when this was written. Its sign-offs, the own checks and the hand-off views have not run yet. The figures below are `release-1`'s, on the RTL before the mends.
+
 **Release 1.0. The design is not signed off.** The release run `release-1` ([runs/release-1.rst](runs/release-1.rst)) is `make signoff` from an empty build folder, run in four starts over commits `3562430`, `d700792` and `7f37c4e`; every figure below comes from it unless a row names another run. The partition `dice_gather` has SIGNOFF PASS. The engine `dice_engine` is SIGNOFF OPEN on the sign-off command's two `tool:` rows only, and the project's own checks fail on the engine's clock skew at SS.
 
 - Partition: **SIGNOFF PASS** with 29 checks passed. Setup +2.42 ps at SS (`resp_ready` into `pending[4]`), hold +2.46 ps at FF, no slew pin over the limit, IR 0.567% VDD and 0.541% VSS against 0.6%, routing, DRC and LVS clean.
@@ -34,9 +36,10 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure and caus
 | Mutants caught | 26 of 30 | partition 30 of 30, engine 29 of 30 (the survivor changes no engine output) | `release-1` |
 | Outline | partition 13,133 um2, ratio 1.3 to 1.5; engine 108,084 um2 | 135.108 x 97.20 um (1.39); 279.936 x 386.10 um | `release-1` |
 
-Closed: the specification, the RTL (frozen) with its testbenches, coverage and mutants, both syntheses, both levels to GDS from an empty build folder in one `make signoff`, the partition with SIGNOFF PASS, the engine with every check of the sign-off command passing but its two `tool:` rows, flat timing through the hierarchy, scan, BIST and the stuck-bit cases on the final netlists, the hand-off views of both levels, the IR document with its maps ([doc/power.rst](doc/power.rst)) and the integration notes ([doc/integration.rst](doc/integration.rst)). The earlier engine build `b8` met the skew limit (77.6 ps, `own-14`) on an older global route.
+Closed: the specification, the RTL (frozen, and changed since only by the six mends above, each named by its failing test) with its testbenches, coverage and mutants (on the mended RTL, in CI on `b0529a9`: lines and branches 100% at both levels, mutants 30 of 30 in the partition and 29 of 30 in the engine, the same survivor as before), both syntheses, both levels to GDS from an empty build folder in one `make signoff`, the partition with SIGNOFF PASS, the engine with every check of the sign-off command passing but its two `tool:` rows, flat timing through the hierarchy, scan, BIST and the stuck-bit cases on the final netlists, the hand-off views of both levels, the IR document with its maps ([doc/power.rst](doc/power.rst)) and the integration notes ([doc/integration.rst](doc/integration.rst)). The earlier engine build `b8` met the skew limit (77.6 ps, `own-14`) on an older global route.
 
 Open, with what each needs:
+- The layout of the mended RTL (`release-3`): the rest of `make signoff` on its build folder, that is, both levels to GDS, the two sign-offs, the own checks and the hand-off views. Until then no figure in this file describes the current RTL.
 - The engine's clock skew at SS. Twelve accumulator registers behind clock gate `_72547_` are clocked 42 ps after the limit allows, because two clock nets on their path come out of the release run's global route longer than on `b8` (33.7 fF against 23.1 fF into leaf `clkbuf_leaf_8`, and 155.7 ps against 78.2 ps of slew at the gate's output). Every cell of their branch is already at SLVT. A routing ECO on the two nets met the limit (70.2 ps at SS, 44.4 ps at FF, run `release-2` ([runs/release-2.rst](runs/release-2.rst)) on commit `f8efb04`), and its engine sign-off is SIGNOFF OPEN on the same two `tool:` rows with every own check passing (skew through the hierarchy 87.1 ps at SS), but its detailed route stopped on a scan enable pin without an access point, lost the routed wires and ended a full route at 26 router violations, eleven of them shorts on the repaired clock net itself that the sign-off's sampled windows do not reach, so the flow keeps `release-1`'s route and the ECO is not part of it.
 - The sign-off command's engine IR and M4.W.3 checks are faulty (the `tool:` rows in the pending list); the project's own IR check and the partition's own DRC run stand in. Until the command passes them, the engine is not signed off, and `signoff run --release` was not run.
 - The clock-branch stage's guards are weaker than its comments say (design review I1 to I3): it sums the other endpoints' setup loss, and its hold step runs after the ECO's own hold step.
