@@ -112,5 +112,6 @@ The engine
 The engine's global-route timing rounds (6_2_grt_repair) were running when
 this record was written. The rest of the make (the engine's electrical
 stage, detailed route and ECO stages, the partition's last ECO stages, both
-sign-offs, the own checks and the hand-off) has not run. The build folder
-is kept, so the same command goes on from the last finished stage.
+sign-offs, the own checks and the hand-off) has not run. Started again on
+the same build folder, the same command goes on from the last finished
+stage; on an empty folder it starts over.
