@@ -85,8 +85,10 @@ The partition
 The partition's first ECO stage (6_4_eco) changed 163 cells (20 of them
 swapped in place), took setup from -17.9 ps to +5.5 ps and hold to +10.0 ps
 before routing, and routed 3,779 nets again to 0 violations in 1 h 37 min
-(peak 18.5 GB). Its second ECO stage (6_5_eco) was running when this record
-was written.
+(peak 18.5 GB). The threshold-voltage stages (6_6_vt) swapped 15 cells for
+setup (+4.9 ps) and none for hold, and the wire stage (6_7_wire) was routing
+its changes when this record was written (1,541 and then 366 violations
+after its first two iterations).
 
 The engine
 ----------
@@ -110,7 +112,8 @@ The engine
        -15.2 ps)
 
 The engine's global-route timing rounds (6_2_grt_repair) were running when
-this record was written. The rest of the make (the engine's electrical
+this record was written: the global route of round 1 ended at 05:39 and its
+timing read WNS -63.0 ps and hold -41.6 ps before repair. The rest of the make (the engine's electrical
 stage, detailed route and ECO stages, the partition's last ECO stages, both
 sign-offs, the own checks and the hand-off) has not run. Started again on
 the same build folder, the same command goes on from the last finished
