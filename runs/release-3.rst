@@ -111,10 +111,11 @@ The engine
        -822.6 ps, hold -31.6 ps (``release-1``: -172.4 ps, -4,771 ps,
        -15.2 ps)
 
-The engine's global-route timing rounds (6_2_grt_repair) were running when
-this record was written: the global route of round 1 ended at 05:39 and its
-timing read WNS -63.0 ps and hold -41.6 ps before repair. The rest of the make (the engine's electrical
-stage, detailed route and ECO stages, the partition's last ECO stages, both
+The engine's global-route timing rounds (6_2_grt_repair) ran from 05:29 to
+05:59 and ended at WNS -1.2 ps, TNS -1.2 ps and hold +10.0 ps after three
+rounds (``release-1``: -42.8 ps, -59.9 ps, +10.0 ps). The electrical stage
+(6_2_electrical) was running when this record was written. The rest of the make (the engine's detailed route
+and ECO stages, the partition's last ECO stages, both
 sign-offs, the own checks and the hand-off) has not run. Started again on
 the same build folder, the same command goes on from the last finished
 stage; on an empty folder it starts over.
