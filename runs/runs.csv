@@ -135,4 +135,4 @@ signoff-26,c839137 (partition of signoff-17),dice_gather,"release bars (signoff 
 release-1,"3562430, d700792 and 7f37c4e",both,"make signoff from an empty build folder, THREADS=6, -j2, four starts (runs/release-1.rst)",3.16,0,5.05,0,1011,,82107,"partition SIGNOFF PASS (29 passed; setup +2.42 ps SS, hold +2.46 ps FF); engine SIGNOFF OPEN (27 passed; only the ir and drc tool rows open; setup +3.16 ps SS, hold +5.05 ps FF) after the clock-branch stage of 7f37c4e, its first sign-off at d700792 having failed slack at -11.52 ps on clock gate _72609_ and the crossing table_word[160]; own checks: flat setup +3.2 ps SS, hold +3.5 ps FF, crossings +19.3/+18.7 ps; scan 38 chains, BIST and stuck-bit cases, SLVT 1.66%/4.78%, engine IR own 1.725%/1.767% pass; FAIL clock skew of the engine's own sinks 141.9 ps at SS (100.0 ps FF) and skew through the hierarchy 141.9 ps at SS, from u_remap.accumulator[48:59] behind _72547_ on two clock nets routed longer than on b8"
 release-2,f8efb04,dice_engine,"make -j2 signoff THREADS=6 in a copy of release-1's build folder: clock-net stage 6_3_clock_nets after release-1's detailed route, then the stages after it (runs/release-2.rst)",3.4,0,5.3,,26,,,"stage flow figures: wire11691 to BUFx12f, _72547_ and _72539_ to ICGx4, 9 nets from fresh guides; detailed route stopped on DRT-1231 at u_egress.page_data[908]_reg/SE, lost the routed wires, full route ended at 26 violations; engine own sinks 70.2 ps SS and 44.4 ps FF (make skew), clock stage sinks 642.1-723.2 ps; engine SIGNOFF OPEN (27 passed, ir and drc tool rows only) and partition SIGNOFF PASS, but 18 of the router violations lie on net11691 (11 shorts) outside the sign-off's sampled windows; own checks all pass (flat setup +3.5 ps SS, hold +3.5 ps FF, skew through the hierarchy 87.1 ps SS and 76.1 ps FF); not kept in the flow"
 release-3,d3c8f0e to HEAD (RTL equal throughout),dice_gather,"make gather-final gather-views THREADS=6 from an empty build folder, then make -j2 signoff THREADS=6 on it (runs/release-3.rst); stage reached when recorded: 6_7_wire",5.5,,10.0,33,0,,,"mended RTL; detailed route 0 violations in 2 h 12 min (348,814 um, 546,113 vias); 6_4_eco +5.5 ps setup, +10.0 ps hold before routing, 3,779 nets routed again to 0 violations; in progress"
-release-3,d3c8f0e to HEAD (RTL equal throughout),dice_engine,"make engine-synth, then make -j2 signoff THREADS=6 beside the partition (runs/release-3.rst); stage reached when recorded: 6_2_grt_repair",-76.8,-822.6,-31.6,0,,,,"mended RTL; 6_2_grt after its rounds, before the global-route timing rounds (release-1: -172.4 ps, -4,771 ps, -15.2 ps); in progress"
+release-3,d3c8f0e to HEAD (RTL equal throughout),dice_engine,"make engine-synth, then make -j2 signoff THREADS=6 beside the partition (runs/release-3.rst); stage reached when recorded: 6_2_electrical",-1.2,-1.2,10.0,0,,,,"mended RTL; after the global-route timing rounds (6_2_grt_repair; release-1: -42.8 ps, -59.9 ps, +10.0 ps); 6_2_grt -76.8 ps, -822.6 ps, -31.6 ps after its own rounds; in progress"
