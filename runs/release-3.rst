@@ -119,3 +119,39 @@ and ECO stages, the partition's last ECO stages, both
 sign-offs, the own checks and the hand-off) has not run. Started again on
 the same build folder, the same command goes on from the last finished
 stage; on an empty folder it starts over.
+
+The partition's sign-off
+------------------------
+
+The same make finished the partition's wire stage and its last stages, wrote
+its views and ran its whole sign-off, recorded (``runs/signoff.csv``), by
+07:11::
+
+    SIGNOFF PASS dice_gather: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release-1``
+     - ``release-3``
+   * - setup at SS (``func`` and ``bist`` / ``shift``)
+     - +2.42 ps / +8.77 ps
+     - +5.72 ps / +5.08 ps
+   * - hold at FF
+     - +2.46 ps
+     - +8.65 ps
+   * - IR at the virus vector, worst rail
+     - 0.567%
+     - 0.344%
+   * - power at the virus vector
+     - 53.65 mW
+     - 53.37 mW
+   * - wire
+     - 362,928 um
+     - 349,154 um
+
+The engine's detailed route (6_3_route) was in its first iteration when this
+was written (25,318 violations after it). The engine's sign-off, the own
+checks and the hand-off have not run on the mended RTL.
+

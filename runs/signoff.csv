@@ -22,16 +22,16 @@ dice_gather,bench_random_codes_per_cycle,6.352
 dice_gather,bench_sorted_codes_per_cycle,8
 dice_gather,bench_virus_end_ns,1378.5
 dice_gather,bench_virus_start_ns,476.77
-dice_gather,cell_area_um2,5405.68
+dice_gather,cell_area_um2,5369.14
 dice_gather,core_area_um2,12635.4
 dice_gather,die_area_um2,13132.5
 dice_gather,excepted_endpoints,0
 dice_gather,exceptions,7
-dice_gather,hold_slack_ns,0.002463
+dice_gather,hold_slack_ns,0.008649
 dice_gather,outline_ratio,1.39
 dice_gather,period_ns,0.909
-dice_gather,power_mw,53.6464
-dice_gather,setup_slack_ns,0.00242
-dice_gather,synth_cells,30144
+dice_gather,power_mw,53.3684
+dice_gather,setup_slack_ns,0.005083
+dice_gather,synth_cells,30360
 dice_gather,timed_endpoints,34069
-dice_gather,wire_length_um,362928
+dice_gather,wire_length_um,349154

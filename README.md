@@ -6,7 +6,7 @@ Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator,
 
 ## Status
 
-**The RTL has changed since its last layout, so nothing below is signed off on the current RTL.** Six defects seen at the ports were mended after release 1.0, each with a test that failed before the mend and passes after it: a partition table write lost to a reset, a dictionary cancelled during a table load, the last page when all three page registers are full, a cancelled dictionary's unrecorded count, BIST_STATUS after a TAP reset released near a TCK edge, and the fail map after a BIST request re-armed during a run ([runs/release-3.rst](runs/release-3.rst)). The new layout of both levels on the mended RTL, run `release-3`, started from an empty build folder and had reached the partition's wire stage, after a detailed route with 0 violations and its first ECO and threshold-voltage stages, and the engine's electrical stage, after a global route without overflow and its timing rounds (WNS -1.2 ps, hold +10.0 ps), when this was written. Its sign-offs, the own checks and the hand-off views have not run yet. The figures below are `release-1`'s, on the RTL before the mends.
+**The RTL has changed since its last layout, so nothing below is signed off on the current RTL.** Six defects seen at the ports were mended after release 1.0, each with a test that failed before the mend and passes after it: a partition table write lost to a reset, a dictionary cancelled during a table load, the last page when all three page registers are full, a cancelled dictionary's unrecorded count, BIST_STATUS after a TAP reset released near a TCK edge, and the fail map after a BIST request re-armed during a run ([runs/release-3.rst](runs/release-3.rst)). The new layout of both levels on the mended RTL, run `release-3`, started from an empty build folder and had reached the partition's wire stage, after a detailed route with 0 violations and its first ECO and threshold-voltage stages, and the engine's electrical stage, after a global route without overflow and its timing rounds (WNS -1.2 ps, hold +10.0 ps), when this was written. The partition on the mended RTL has SIGNOFF PASS (29 passed; setup +5.08 ps at SS, hold +8.65 ps at FF, IR 0.344%); the engine's sign-off, the own checks and the hand-off views have not run yet, and the engine was in its detailed route. The figures below are `release-1`'s, on the RTL before the mends.
 
 **Release 1.0, on the RTL before the mends. The design is not signed off.** The release run `release-1` ([runs/release-1.rst](runs/release-1.rst)) is `make signoff` from an empty build folder, run in four starts over commits `3562430`, `d700792` and `7f37c4e`; every figure below comes from it unless a row names another run. The partition `dice_gather` has SIGNOFF PASS. The engine `dice_engine` is SIGNOFF OPEN on the sign-off command's two `tool:` rows only, and the project's own checks fail on the engine's clock skew at SS.
 
