@@ -516,11 +516,13 @@ result again within 3 TCK periods after the TAP leaves Test-Logic-Reset.
 
 The engine starts a memory BIST run when the request level is 1 and the
 engine is idle, provided it has seen the level at 0 since its last core reset
-ended or since its last run started. Idle means that no configuration is
-held, the expression unit, the hash and the egress are empty and every
-partition is idle. A request waits while the engine is busy, so you stop the
-traffic first. During a run ``in_ready`` and ``out_valid`` are 0. After a run
-the held configuration and the loaded table are gone and the ingress discards
+ended or since its last run started. Idle means that NEXT holds no
+configuration, CURRENT holds none or a chunk whose last code beat has been
+accepted and answered at the egress, no table load or cancel is under way,
+the expression unit, the hash and the egress are empty and every partition is
+idle. A request waits while the engine is busy, so you stop the traffic
+first. During a run ``in_ready`` and ``out_valid`` are 0. After a run the
+held configuration and the loaded table are gone and the ingress discards
 beats until a configuration packet. A result is valid only when no core reset
 was asserted after the request.
 

@@ -658,13 +658,13 @@ multiplexer in ``dice_sram`` and compares the data read one cycle after the
 read. The TAP does not reach the macros itself.
 
 The TAP's BIST_CTRL register holds a request level, which crosses to
-``core_clk`` through ``dice_sync``. The core starts a run when the request
-is 1, the core is armed and the engine is idle. Idle means that no
-configuration is held, the expression unit, the hash and the egress are
-empty and all four partitions are idle. A run may start during the
-value-array clear that follows a reset, and the hash then clears the array
-again at the end of the run. A
-request waits while the engine is busy, and the ingress is not blocked
+``core_clk`` through ``dice_sync``. The core starts a run when the request is
+1, the core is armed and the engine is idle. Idle means that NEXT holds no
+configuration, CURRENT holds none or is finished, no table load or cancel is
+under way, the expression unit, the hash and the egress are empty and all
+four partitions are idle. A run may start during the value-array clear that
+follows a reset, and the hash then clears the array again at the end of the
+run. A request waits while the engine is busy, and the ingress is not blocked
 meanwhile, so you must stop your traffic at a chunk boundary, or reset the
 core, before you request a run.
 
