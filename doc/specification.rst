@@ -599,8 +599,9 @@ clears its value array for 2,048 cycles. The configuration packet is taken
 at once, and the dictionary entries fill the page buffer, the expression
 unit and the hash queue before ``in_ready`` falls until the clear ends.
 
-A core reset loses the held configurations, the loaded table, the chunk in
-progress and the counters. It aborts a BIST run, and BIST_STATUS then reads
+A core reset loses the held configurations, the chunk in progress and the
+counters. The partitions' banks keep their contents, but no chunk after the
+reset is translated with the table loaded before it. A core reset aborts a BIST run, and BIST_STATUS then reads
 not done within three TCK periods. The TAP keeps its state and its BIST_CTRL
 level.
 

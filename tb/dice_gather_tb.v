@@ -156,17 +156,14 @@ module dice_gather_tb;
     // Table model
     reg [15:0] table_model [0:4095];
     bit        table_loaded [0:4095];
-    bit        table_lost [0:4095];
     reg [15:0] table_next [0:4095];
-    int        unchecked_lanes = 0;
 
-    // A core reset loses the table, so a lane that reads an entry not
-    // written since is left unchecked until the next load.
-    function automatic bit [127:0] expected_codes(input bit [127:0] codes, input bit [7:0] mask, output bit [127:0] care);
+    // A core reset leaves the table as written, so the model keeps every
+    // entry through it. Only power-up and a BIST run leave it unknown.
+    function automatic bit [127:0] expected_codes(input bit [127:0] codes, input bit [7:0] mask);
         bit [127:0] result;
         bit [15:0]  code;
         result = '0;
-        care = '1;
         for (int lane = 0; lane < 8; lane++) begin
             code = codes[16*lane +: 16];
             if (!mask[lane]) begin
@@ -176,9 +173,6 @@ module dice_gather_tb;
                 result[16*lane +: 16] = 16'hffff;
             end else if (table_loaded[code[11:0]]) begin
                 result[16*lane +: 16] = table_model[code[11:0]];
-            end else if (table_lost[code[11:0]]) begin
-                care[16*lane +: 16] = 16'h0000;
-                unchecked_lanes++;
             end else begin
                 report_error($sformatf("bench fault: lane %0d reads table entry %03x, which was never loaded", lane, code[11:0]));
             end
@@ -201,7 +195,6 @@ module dice_gather_tb;
     // Requests waiting for their responses
     bit [127:0] wait_codes [$];
     bit [127:0] wait_expected [$];
-    bit [127:0] wait_care [$];
     bit [7:0]   wait_mask [$];
     int         wait_edge [$];
     bit         wait_timed [$];
@@ -231,7 +224,6 @@ module dice_gather_tb;
     function automatic void check_response();
         bit [127:0] codes;
         bit [127:0] expected;
-        bit [127:0] care;
         bit [7:0]   mask;
         int         accepted;
         bit         timed;
@@ -244,17 +236,16 @@ module dice_gather_tb;
         end
         codes = wait_codes.pop_front();
         expected = wait_expected.pop_front();
-        care = wait_care.pop_front();
         mask = wait_mask.pop_front();
         accepted = wait_edge.pop_front();
         timed = wait_timed.pop_front();
         if (resp_mask != mask) begin
             report_error($sformatf("response to the request of edge %0d has mask %02x, expected %02x", accepted, resp_mask, mask));
         end
-        if ((resp_code & care) != expected) begin
+        if (resp_code != expected) begin
             lanes = "";
             for (int lane = 0; lane < 8; lane++) begin
-                if ((resp_code[16*lane +: 16] & care[16*lane +: 16]) != expected[16*lane +: 16]) begin
+                if (resp_code[16*lane +: 16] != expected[16*lane +: 16]) begin
                     lanes = {lanes, $sformatf(" [lane %0d code %04x%s: got %04x, expected %04x]", lane, codes[16*lane +: 16],
                              mask[lane] ? string'("") : string'(" masked"), resp_code[16*lane +: 16], expected[16*lane +: 16])};
                 end
@@ -276,10 +267,8 @@ module dice_gather_tb;
     endfunction
 
     function automatic void accept_request();
-        bit [127:0] care;
         wait_codes.push_back(req_code);
-        wait_expected.push_back(expected_codes(req_code, req_mask, care));
-        wait_care.push_back(care);
+        wait_expected.push_back(expected_codes(req_code, req_mask));
         wait_mask.push_back(req_mask);
         wait_edge.push_back(edge_count);
         wait_timed.push_back(req_timed);
@@ -301,7 +290,6 @@ module dice_gather_tb;
                 table_model[16*tbl_index + lane][5] = 1'b1;
             end
             table_loaded[16*tbl_index + lane] = 1'b1;
-            table_lost[16*tbl_index + lane] = 1'b0;
         end
         last_table_edge = edge_count;
     endfunction
@@ -310,7 +298,6 @@ module dice_gather_tb;
         dropped_total += wait_codes.size();
         wait_codes.delete();
         wait_expected.delete();
-        wait_care.delete();
         wait_mask.delete();
         wait_edge.delete();
         wait_timed.delete();
@@ -350,9 +337,6 @@ module dice_gather_tb;
 
             if (reset_first && wait_codes.size() != 0) begin
                 $display("  reset drops %0d requests waiting for their responses", wait_codes.size());
-            end
-            if (reset_first) begin
-                forget_table(1'b1);
             end
             flush_requests();
             resp_held = 1'b0;
@@ -734,12 +718,36 @@ module dice_gather_tb;
         @(drive_point);
     endtask
 
-    function automatic void forget_table(input bit lost);
+    function automatic void forget_table();
         for (int code = 0; code < 4096; code++) begin
             table_loaded[code] = 1'b0;
-            table_lost[code] = lost;
         end
     endfunction
+
+    // Read every entry of the table once, eight random codes a request
+    task automatic read_whole_table();
+        int         order [4096];
+        int         other;
+        int         swap;
+        bit [127:0] codes;
+        for (int code = 0; code < 4096; code++) begin
+            order[code] = code;
+        end
+        for (int code = 4095; code > 0; code--) begin
+            other = random_below(code + 1);
+            swap = order[code];
+            order[code] = order[other];
+            order[other] = swap;
+        end
+        for (int start = 0; start < 4096; start += 8) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                codes[16*lane +: 16] = 16'(order[start + lane]);
+            end
+            send(codes, 8'hff, 1'b0);
+        end
+        wait_idle();
+        $display("  every row written before the reset read back");
+    endtask
 
     // Reset driver
     task automatic pulse_reset(input int cycles);
@@ -761,11 +769,12 @@ module dice_gather_tb;
                 pulse_reset(cycles);
             end
         join
-        restore_table();
+        check_after_reset();
     endtask
 
-    // Reload the table lost in a reset and check translation again
-    task automatic restore_table();
+    // Read the table kept through the reset, then load a new one and check it
+    task automatic check_after_reset();
+        read_whole_table();
         fill_table();
         load_table(1'b0);
         traffic(MIXED, 100, MOSTLY_FULL, 0, 1'b0);
@@ -773,7 +782,7 @@ module dice_gather_tb;
     endtask
 
     // Write one row a given number of edges before the edge that first samples core_rst_n low, reset, and read
-    // the row back. The rest of the table counts as lost, but a write taken while idle was 1 must stay.
+    // the row back, then the rest of the table. A write taken while idle was 1 must stay, as must every earlier one.
     task automatic write_before_reset(input int lead);
         int         row;
         bit [127:0] codes;
@@ -794,13 +803,6 @@ module dice_gather_tb;
         join
         wait_idle();
 
-        // Restore the written row in the table model, which the reset has cleared
-        for (int lane = 0; lane < 16; lane++) begin
-            table_model[16*row + lane] = table_next[16*row + lane];
-            table_loaded[16*row + lane] = 1'b1;
-            table_lost[16*row + lane] = 1'b0;
-        end
-
         // Read every code of the row
         for (int half = 0; half < 2; half++) begin
             for (int lane = 0; lane < 8; lane++) begin
@@ -808,23 +810,15 @@ module dice_gather_tb;
             end
             send(codes, 8'hff, 1'b0);
         end
-        wait_idle();
+        read_whole_table();
     endtask
-
-    // Set bits 15:12 in half of the lanes, which need no table
-    function automatic bit [127:0] partly_out_of_range(input bit [127:0] codes);
-        for (int lane = 0; lane < 8; lane += 2) begin
-            codes[16*lane + 12 +: 4] = 4'(1 + random_below(15));
-        end
-        return codes;
-    endfunction
 
     // BIST driver
     task automatic run_bist(input string label);
         int waited;
         wait_idle();
         $display("%s", label);
-        forget_table(1'b0);
+        forget_table();
         bist_enable = 1'b1;
         repeat (2) begin
             @(drive_point);
@@ -1181,6 +1175,7 @@ module dice_gather_tb;
         repeat (40) begin
             @(drive_point);
         end
+        read_whole_table();
         fill_table();
         load_table(1'b0);
         traffic(RANDOM, 200, ANY, 0, 1'b0);
@@ -1213,17 +1208,17 @@ module dice_gather_tb;
                 stall_hold = 1'b0;
             end
         join
-        restore_table();
+        check_after_reset();
 
         $display("reset right after the first request");
         reset_in_traffic(1, RESET_CYCLES, SPREAD, 60);
 
         $display("request in the first cycle after a reset from idle");
         pulse_reset(RESET_CYCLES);
-        send(partly_out_of_range(make_codes(SPREAD)), 8'hff, 1'b0);
-        send(partly_out_of_range(make_codes(RANDOM)), 8'h5a, 1'b0);
+        send(make_codes(SPREAD), 8'hff, 1'b0);
+        send(make_codes(RANDOM), 8'h5a, 1'b0);
         traffic(RANDOM, 100, ANY, 0, 1'b0);
-        restore_table();
+        check_after_reset();
 
         // Write in the first cycle after the reset if idle allows it
         $display("table load as soon as idle allows after a reset");
@@ -1284,13 +1279,13 @@ module dice_gather_tb;
                 pulse_reset(RESET_MIN_CYCLES);
             end
         join
-        restore_table();
+        check_after_reset();
 
         // A reset aborts the run, so bist_done must stay 0 for longer than a
         // whole run would take
         $display("minimum reset during a BIST run");
         wait_idle();
-        forget_table(1'b0);
+        forget_table();
         bist_enable = 1'b1;
         repeat (2) begin
             @(drive_point);
@@ -1347,7 +1342,7 @@ module dice_gather_tb;
             fail_expected = 8'hff;
             $display("macro model with a stuck cell in every bank, so BIST must report %08b", fail_expected);
         end
-        forget_table(1'b0);
+        forget_table();
         make_pool(8);
 
         // Reset from power-up
@@ -1383,9 +1378,6 @@ module dice_gather_tb;
         end
         $display("%0d requests accepted, %0d responses checked, %0d dropped by resets, %0d cycles, %0d errors",
                  accepted_total, checked_total, dropped_total, edge_count, errors);
-        if (unchecked_lanes != 0) begin
-            $display("%0d lanes read a table lost in a reset and were not compared", unchecked_lanes);
-        end
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -508,6 +508,72 @@ def pages_held(case, cancelled):
                          % [beat.last for beat in sent])
 
 
+# A code beat with the parity of the open next dictionary, sent while the chunk before it loads its table. The loading
+# chunk is the expected one, so the beat is a parity mismatch, and the next dictionary stays open.
+def next_parity_during_load(case, gap, last):
+    rng = case.random
+    plain = model.Program()
+    loading_codes = list(range(48)) + random_codes(rng, 16, 40)
+    following_codes = list(range(64)) + random_codes(rng, 32, 56)
+    mismatches = case.engine.parity_mismatch
+    errors = case.engine.stream_errors
+
+    # Let the load start before the next configuration, or send it at once so that it waits for the load
+    case.beats([config(plain, 40, 1, codes=loading_codes)] + pages(repeated_values(rng, 40, 17)))
+    if gap:
+        case.idle(gap)
+    case.beat(config(plain, 56, 0, codes=following_codes))
+    case.beat(code_beats(random_codes(rng, 32, 56), 0, last=last)[0])
+    case.beats(code_beats(loading_codes, 1) + pages(repeated_values(rng, 56, 23)) + code_beats(following_codes, 0))
+    case.drain()
+
+    # Stop unless the model counts one mismatch and no error, and the two tables differ on the codes sent
+    status = model.decode_status(case.engine.dictionary[-1].data)
+    tables = [model.remap_table(result.codes) for result in case.engine.results[-2:]]
+    if (case.engine.parity_mismatch != mismatches + 1 or case.engine.stream_errors != errors or status["cancelled"]
+            or status["parity_mismatch"] != mismatches + 1):
+        raise SystemExit("stream: the model does not count a code beat of the next parity during a load as a mismatch")
+    for codes in (loading_codes, following_codes):
+        if all(model.translate(tables[0], code) == model.translate(tables[1], code) for code in codes):
+            raise SystemExit("stream: the loading and the following chunk translate their codes alike")
+
+
+SETTLE_CYCLES = 200
+
+
+# Dictionaries whose last entries are unrecorded, each cancelled by a beat sent a given number of cycles after its
+# last page. Even ones are cancelled by the next configuration, odd ones by an early code beat.
+def unrecorded_then_cancel(case, gaps, parity):
+    rng = case.random
+    plain = model.Program()
+    after = chunk(rng, 20, parity ^ (len(gaps) & 1), 2 * 32, program=plain)
+    configs = [config(plain, 4000, parity ^ (number & 1), pages=number % 3 != 1) for number in range(len(gaps))]
+    configs.append(after["config"])
+    case.beat(configs[0])
+    for number, gap in enumerate(gaps):
+        sequence, targets = stash_dictionary(rng, model.STASH_SIZE + 1)
+        recorded = sequence[:-1]
+        sequence += [rng.choice(recorded) for _ in range(-len(sequence) % model.ENTRIES_PER_PAGE)]
+        tail = 1 + number % 4
+        final = [rng.choice(recorded) for _ in range(model.ENTRIES_PER_PAGE - tail)] + [targets[-1]] * tail
+        case.beats(pages(sequence, last=False))
+
+        # Send the last page once the hash is empty, then the beat that cancels the dictionary
+        case.idle(SETTLE_CYCLES)
+        case.beats(pages(final, last=False))
+        if gap:
+            case.idle(gap)
+        if number & 1:
+            case.beat(code_beats([0], parity ^ (number & 1))[0])
+        case.beat(configs[number + 1])
+        result = case.engine.results[-1]
+        if result.unrecorded_count != tail + 1:
+            raise SystemExit("stream: a cancelled dictionary leaves %d values unrecorded, expected %d"
+                             % (result.unrecorded_count, tail + 1))
+    case.beats(after["pages"] + after["codes"])
+    case.drain()
+
+
 def case_stream():
     case = Case("stream", 17)
     rng = case.random
@@ -624,6 +690,16 @@ def case_stream():
     # End and cancel a dictionary of five pages while out_ready is held at 0
     pages_held(case, cancelled=False)
     pages_held(case, cancelled=True)
+
+    # Send a code beat of the next dictionary's parity early, midway and late in a table load
+    next_parity_during_load(case, 0, last=False)
+    next_parity_during_load(case, 150, last=True)
+    next_parity_during_load(case, 300, last=False)
+
+    # Cancel dictionaries that end in unrecorded values. The cancel waits until the hash is empty, about 38 cycles
+    # after the last page, so the gaps put the cancelling beat well ahead of that, in every cycle from 12 ahead to
+    # 12 behind it, and well behind it.
+    unrecorded_then_cancel(case, [0] + list(range(26, 51)) + [64], 1)
     return case
 
 
