@@ -402,6 +402,13 @@ skew: $(GATHER)/6_final.odb $(ENGINE)/6_final.odb
 	  SKEW_ODB=$(GATHER)/6_final.odb SKEW_SPEF=$(GATHER)/6_final.spef SKEW_CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
 	  SKEW_ODB=$(ENGINE)/6_final.odb SKEW_SPEF=$(ENGINE)/6_final.spef SKEW_CORNER=$$corner SKEW_VIEWS=$(ENGINE_VIEWS) SKEW_HARDENED=dice_gather openroad -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
 	done; exit $$status
+# Clock skew on the global routes that detailed routing starts from
+.PHONY: skew-global-route
+skew-global-route: $(GATHER)/6_2_grt.odb $(ENGINE)/6_2_electrical.odb
+	@status=0; for corner in SS FF; do \
+	  SKEW_ODB=$(GATHER)/6_2_grt.odb SKEW_GLOBAL_ROUTES=1 SKEW_CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
+	  SKEW_ODB=$(ENGINE)/6_2_electrical.odb SKEW_GLOBAL_ROUTES=1 SKEW_CORNER=$$corner SKEW_VIEWS=$(ENGINE_CTS_VIEWS) SKEW_HARDENED=dice_gather openroad -no_init -no_splash -exit scripts/clock_skew.tcl || status=1; \
+	done; exit $$status
 # Engine clock insertion delay at each corner, for the integration notes
 .PHONY: insertion-delay
 insertion-delay: $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_VIEWS)/dice_gather_$(corner).lib)

@@ -149,6 +149,13 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(SKEW_SPEF)]} {
     read_spef $::env(SKEW_SPEF)
+} elseif {[info exists ::env(SKEW_GLOBAL_ROUTES)] && $::env(SKEW_GLOBAL_ROUTES)} {
+    # Judge a stage before detailed routing on its saved global routes
+    if {![grt::have_routes]} {
+        fail "no global routes saved in $::env(SKEW_ODB)"
+    }
+    estimate_parasitics -global_routing
+    puts "skew: wires estimated from the saved global routes"
 } else {
     estimate_parasitics -placement
 }

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Deliberate test bugs: no clock tree, and one sink delayed
+# Deliberate test bugs: no clock tree, no global routes, and one sink delayed
 
 # The skew check must fail on the placed partition, which has no tree yet,
+# on the clock tree database read for global routes that it does not hold,
 # and on a copy of the clock tree database in which skew_delay.tcl delays
 # one flip-flop, naming that flip-flop as the latest sink.
 set -uo pipefail
@@ -22,6 +23,17 @@ if echo "$output" | grep -q "^FAIL clock skew: no clock tree"; then
     echo "fault: the missing tree was caught"
 else
     echo "fault: the missing tree was not caught"
+    failures=$((failures + 1))
+fi
+
+# Check the tree database, which has no global routes, on its routes
+echo "fault: checking $tree on its global routes"
+output=$(SKEW_ODB=$tree SKEW_CORNER=SS SKEW_GLOBAL_ROUTES=1 $openroad_run scripts/clock_skew.tcl 2>&1 | grep -v "^\[WARNING STA")
+echo "$output" | grep -E "^(PASS|FAIL)" | sed "s/^/  /"
+if echo "$output" | grep -q "^FAIL clock skew: no global routes"; then
+    echo "fault: the missing global routes were caught"
+else
+    echo "fault: the missing global routes were not caught"
     failures=$((failures + 1))
 fi
 
