@@ -155,3 +155,7 @@ The engine's detailed route (6_3_route) was in its first iteration when this
 was written (25,318 violations after it). The engine's sign-off, the own
 checks and the hand-off have not run on the mended RTL.
 
+
+The session's stop ended the run during the engine's detailed route, and
+the build folder was lost with the machine. Run ``release-4`` builds both
+levels again from an empty folder on the same RTL and flow.

@@ -1,0 +1,131 @@
+Release run of both levels on the mended RTL, repeated
+=======================================================
+
+Run ``release-4`` builds both levels from an empty build folder on the
+mended RTL of ``release-3``, whose build folder was lost with its machine
+while the engine was in its detailed route. The RTL, constraints and flow
+scripts are those of ``release-3`` (commit ``28fefa8``); the commits made
+during the run change documents, benches, records and the own skew check
+(a reading on global routes), none of them an input of a flow stage.
+
+The run is ``make -j2 gather-route engine-synth THREADS=12`` from the empty
+folder at 08:17 UTC on 2026-12-27, then ``make -j2 signoff THREADS=7`` on
+the same folder from the partition's extraction on, so that the partition's
+detailed route, the one stage that both chains wait for, had twelve threads
+to itself. Every stage up to the partition's detailed route repeated
+``release-3``'s figures, and the detailed route, at twelve threads in place
+of six, gave the same 546,113 vias and 0 violations.
+
+The partition
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``release-4``
+     - ``release-3``
+   * - placement
+     - WNS +0.8 ps; LVT 32.1%, SLVT 0.8%
+     - the same
+   * - clock tree
+     - WNS +0.6 ps, hold +7.9 ps
+     - the same
+   * - global route
+     - WNS -6.8 ps, TNS -9.5 ps, hold +6.6 ps after its rounds
+     - the same
+   * - detailed route
+     - 0 violations after 1 h 21 min at 12 threads (23,030 after the first
+       iteration), 546,113 vias, peak 18.2 GB
+     - 0 violations after 2 h 12 min at 6 threads, 546,113 vias
+   * - first ECO stage (6_4_eco)
+     - 163 cells changed, 3,779 nets routed again; WNS +5.5 ps, hold
+       +10.0 ps before routing
+     - the same
+
+The partition's threshold-voltage and wire stages and its final database
+followed by 12:51, and its views and sign-off ran beside the engine's
+detailed route.
+
+The engine
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``release-4``
+     - ``release-3``
+   * - clock tree (6_1_cts)
+     - WNS -213.7 ps before repair, +1.6 ps after; hold +5.6 ps
+     - the same
+   * - global route (6_2_grt), no overflow
+     - WNS -109.1 ps before repair; after its rounds -106.3 ps, TNS
+       -922.1 ps, hold -9.7 ps
+     - -208.6 ps before repair; -76.8 ps, -822.6 ps, -31.6 ps after
+   * - timing rounds (6_2_grt_repair)
+     - WNS -12.8 ps, TNS -76.3 ps, hold +10.0 ps after three rounds
+     - -1.2 ps, -1.2 ps, +10.0 ps
+   * - electrical stage (6_2_electrical)
+     - 6 partition pins buffered, 0 slew violators with ``test_mode`` and
+       ``scan_en`` live; WNS -13.2 ps, TNS -75.8 ps, hold +10.0 ps
+     - not reached before the stop
+
+The engine's stages up to its clock tree repeated ``release-3``'s figures.
+Its global route did not: with seven threads in place of six the router
+came to another result (WNS -109.1 ps before repair against -208.6 ps), and
+every later engine figure differs from ``release-3``'s.
+
+Clock nets on the global route
+------------------------------
+
+The new check of the clock skew on a stage's saved global routes
+(``make skew-global-route``) reads the engine's detailed-route input
+(6_2_electrical) at 125.0 ps at SS, against 57.4 ps on the clock tree's
+placement estimate (FF: 56.7 ps and 44.3 ps). The latest sinks are the
+accumulator registers behind the remap unit's clock gates, as in
+``release-1``::
+
+    skew: SS arrivals 658.8 to 783.9 ps, median 705.0 ps, over 17507 sinks
+    skew: earliest u_hash.g_way\[2\].u_way.u_code.genblk1.g_256x128.u_mem/clk, latest u_remap.accumulator\[183\]_reg/CLK
+    FAIL clock skew: SS spread 125.0 ps over 17507 sinks, limit 100 ps
+
+On the global route (6_2_grt), 22 of 6,443 clock nets carry more than
+5 fF and 1.5 times their placement estimate, the worst the gated subtrees
+of ``_42177_`` to ``_42181_`` (``clknet_3_5_0__42180_``: 9.9 fF placed,
+28.2 fF routed over 190 um of guides). A trial on a copy of that database,
+outside the flow, routed these nets again in an incremental global route.
+Swapping each driver to another threshold voltage, or to a size of another
+footprint and back, left every route as it was, and moving the drivers by
+one site gave one net a new route. Of 16 drivers resized to BUFx12f or
+ICGx4, four nets came back much shorter and the others with
+the same guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver change
+     - Guides before
+     - Guides after
+   * - ``net11668``
+     - BUFx6f to BUFx12f
+     - 157.3 um, 21.6 fF
+     - 61.0 um, 9.3 fF
+   * - ``delaynet_44_core_clk``
+     - BUFx16f to BUFx12f
+     - 137.4 um, 18.7 fF
+     - 66.1 um, 9.8 fF
+   * - ``_42097_``
+     - ICGx1 to ICGx4
+     - 90.1 um, 12.0 fF
+     - 41.6 um, 6.1 fF
+   * - ``_42099_``
+     - ICGx1 to ICGx4
+     - 83.2 um, 11.9 fF
+     - 37.6 um, 5.5 fF
+
+The five worst nets are driven by BUFx12f already, so no resize reaches
+them. The trial is not part of the flow, and the
+run went on with the routes as they were; the in-place clock stage after
+the detailed route (6_4_clock) is the flow's answer to late branches.

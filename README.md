@@ -6,7 +6,7 @@ Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator,
 
 ## Status
 
-**The RTL has changed since its last layout, so nothing below is signed off on the current RTL.** Six defects seen at the ports were mended after release 1.0, each with a test that failed before the mend and passes after it: a partition table write lost to a reset, a dictionary cancelled during a table load, the last page when all three page registers are full, a cancelled dictionary's unrecorded count, BIST_STATUS after a TAP reset released near a TCK edge, and the fail map after a BIST request re-armed during a run ([runs/release-3.rst](runs/release-3.rst)). The new layout of both levels on the mended RTL, run `release-3`, started from an empty build folder and had reached the partition's wire stage, after a detailed route with 0 violations and its first ECO and threshold-voltage stages, and the engine's electrical stage, after a global route without overflow and its timing rounds (WNS -1.2 ps, hold +10.0 ps), when this was written. The partition on the mended RTL has SIGNOFF PASS (29 passed; setup +5.08 ps at SS, hold +8.65 ps at FF, IR 0.344%); the engine's sign-off, the own checks and the hand-off views have not run yet, and the engine was in its detailed route. The figures below are `release-1`'s, on the RTL before the mends.
+**The RTL has changed since its last layout, so the engine is not signed off on the current RTL.** Six defects seen at the ports were mended after release 1.0, each with a test that failed before the mend and passes after it: a partition table write lost to a reset, a dictionary cancelled during a table load, the last page when all three page registers are full, a cancelled dictionary's unrecorded count, BIST_STATUS after a TAP reset released near a TCK edge, and the fail map after a BIST request re-armed during a run ([runs/release-3.rst](runs/release-3.rst)). The layout of both levels on the mended RTL is run `release-4` ([runs/release-4.rst](runs/release-4.rst)), from an empty build folder on the flow of commit `28fefa8` (the run `release-3` before it was lost with its machine during the engine's detailed route). **The partition on the mended RTL has SIGNOFF PASS** (29 passed; setup +5.72 ps in `func` and +5.08 ps in `shift` at SS, hold +8.65 ps at FF, IR 0.344%, 53.37 mW; `release-4`, the same figures as `release-3`). The engine had passed its clock tree, its global route without overflow, its timing rounds (WNS -12.8 ps, hold +10.0 ps) and its electrical stage, and was in its detailed route when this was written; its sign-off, the own checks and the hand-off views have not run on the mended RTL. The skew of its clock on the routes that detailed routing starts from reads 125.0 ps at SS against the 100 ps limit (57.4 ps after the tree), from detoured clock nets of the accumulator's gated branches, as in `release-1`; the in-place clock stage after the detailed route has yet to act on it. The figures below are `release-1`'s, on the RTL before the mends.
 
 **Release 1.0, on the RTL before the mends. The design is not signed off.** The release run `release-1` ([runs/release-1.rst](runs/release-1.rst)) is `make signoff` from an empty build folder, run in four starts over commits `3562430`, `d700792` and `7f37c4e`; every figure below comes from it unless a row names another run. The partition `dice_gather` has SIGNOFF PASS. The engine `dice_engine` is SIGNOFF OPEN on the sign-off command's two `tool:` rows only, and the project's own checks fail on the engine's clock skew at SS.
 
@@ -39,7 +39,7 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure and caus
 Closed: the specification, the RTL (frozen, and changed since only by the six mends above, each named by its failing test) with its testbenches, coverage and mutants (on the mended RTL, in CI on `b0529a9`: lines and branches 100% at both levels, mutants 30 of 30 in the partition and 29 of 30 in the engine, the same survivor as before), both syntheses, both levels to GDS from an empty build folder in one `make signoff`, the partition with SIGNOFF PASS, the engine with every check of the sign-off command passing but its two `tool:` rows, flat timing through the hierarchy, scan, BIST and the stuck-bit cases on the final netlists, the hand-off views of both levels, the IR document with its maps ([doc/power.rst](doc/power.rst)) and the integration notes ([doc/integration.rst](doc/integration.rst)). The earlier engine build `b8` met the skew limit (77.6 ps, `own-14`) on an older global route.
 
 Open, with what each needs:
-- The layout of the mended RTL (`release-3`): the rest of `make signoff` on its build folder, that is, both levels to GDS, the two sign-offs, the own checks and the hand-off views. Until then no figure in this file describes the current RTL.
+- The engine's layout on the mended RTL (`release-4`): the rest of `make signoff` on its build folder, that is, the engine to GDS, its sign-off, the own checks and the hand-off views. Until then no engine figure in this file describes the current RTL.
 - The engine's clock skew at SS. Twelve accumulator registers behind clock gate `_72547_` are clocked 42 ps after the limit allows, because two clock nets on their path come out of the release run's global route longer than on `b8` (33.7 fF against 23.1 fF into leaf `clkbuf_leaf_8`, and 155.7 ps against 78.2 ps of slew at the gate's output). Every cell of their branch is already at SLVT. A routing ECO on the two nets met the limit (70.2 ps at SS, 44.4 ps at FF, run `release-2` ([runs/release-2.rst](runs/release-2.rst)) on commit `f8efb04`), and its engine sign-off is SIGNOFF OPEN on the same two `tool:` rows with every own check passing (skew through the hierarchy 87.1 ps at SS), but its detailed route stopped on a scan enable pin without an access point, lost the routed wires and ended a full route at 26 router violations, eleven of them shorts on the repaired clock net itself that the sign-off's sampled windows do not reach, so the flow keeps `release-1`'s route and the ECO is not part of it.
 - The sign-off command's engine IR and M4.W.3 checks are faulty (the `tool:` rows in the pending list); the project's own IR check and the partition's own DRC run stand in. Until the command passes them, the engine is not signed off, and `signoff run --release` was not run.
 - The clock-branch stage's guards are weaker than its comments say (design review I1 to I3): it sums the other endpoints' setup loss, and its hold step runs after the ECO's own hold step.
