@@ -53,7 +53,7 @@ The other pictures are in [doc/img/](doc/img): the routed partition and engine o
 make ci
 ```
 
-`make ci` is what `.ci/run` calls. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels in one lane beside the partition's flow through placement in another, `signoff run --early` on both levels, the four-state reset check, the floorplan check, the fault cases of the project's own checks and the TAP cases (`make tap-cases`: a TAP reset released near a TCK edge with skew between the status registers, and a BIST request re-armed during a run, in Icarus on `dice_tap` and `dice_mbist`). `make signoff` builds both levels to GDS from whatever the build folder holds (an empty one too), runs the whole sign-off of the partition and then of the engine, whose levels check reads the partition's run, then `make own-checks` and `make handoff`; stopped part-way, it goes on from its last finished stage when started again on the same build folder, and a checkout laid anew keeps the stages whose inputs' content is unchanged (`scripts/source_dates.py`). `make own-checks` runs scan shift, BIST through the TAP with its stuck-bit cases, utilization and outline, clock skew, flat timing, the engine's own IR check, the SLVT share and the four-state reset check on the final databases; `make handoff` writes the views of both levels and the figures of the integration notes (insertion delay, view ratios, crossing table, view comparison, IR maps, pictures); `make engine-views` and `make gather-views` write the hand-off views, and `make view-compare` times the engine's view against flat timing at its ports; `make view-min-ratio` measures the partition's earliest against latest output arrival, which sets the early derate of the partition's view in the engine's constraints; `make ir-maps` draws the IR maps of a sign-off run.
+`make ci` is what `.ci/run` calls. It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels in one lane beside the partition's flow through placement in another, `signoff run --early` on both levels, the four-state reset check, the floorplan check, the fault cases of the project's own checks and the TAP cases (`make tap-cases`: a TAP reset released near a TCK edge with skew between the status registers, and a BIST request re-armed during a run, in Icarus on `dice_tap` and `dice_mbist`). `make signoff` builds both levels to GDS from whatever the build folder holds (an empty one too), runs the whole sign-off of the partition and then of the engine, whose levels check reads the partition's run, then `make own-checks` and `make handoff`; stopped part-way, it goes on from its last finished stage when started again on the same build folder, and a checkout laid anew keeps the stages whose inputs' content is unchanged (`scripts/source_dates.py`). `make own-checks` runs scan shift, BIST through the TAP with its stuck-bit cases, utilization and outline, clock skew, flat timing, the engine's own IR check, the SLVT share and the four-state reset check on the final databases; `make handoff` writes the views of both levels and the figures of the integration notes (insertion delay, view ratios, crossing table, view comparison, IR maps, pictures); `make engine-views` and `make gather-views` write the hand-off views, and `make view-compare` times the engine's view against flat timing at its ports; `make view-min-ratio` measures the partition's earliest against latest output arrival, which sets the early derate of the partition's view in the engine's constraints; `make ir-maps` draws the IR maps of a sign-off run; `make skew-global-route` reads the clock skew of both levels on the global routes that their detailed routes start from, so that a detoured clock net is seen before detailed routing.
 
 ## Tools
 
