@@ -72,9 +72,10 @@ The engine
      - not reached before the stop
 
 The engine's stages up to its clock tree repeated ``release-3``'s figures.
-Its global route did not: with seven threads in place of six the router
-came to another result (WNS -109.1 ps before repair against -208.6 ps), and
-every later engine figure differs from ``release-3``'s.
+Its global route did not: the router came to another result (WNS
+-109.1 ps before repair against -208.6 ps), and every later engine figure
+differs from ``release-3``'s. The one setting that differs is the thread
+count, seven in place of six; the machine differs too.
 
 Clock nets on the global route
 ------------------------------
