@@ -70,6 +70,20 @@ The engine
      - 6 partition pins buffered, 0 slew violators with ``test_mode`` and
        ``scan_en`` live; WNS -13.2 ps, TNS -75.8 ps, hold +10.0 ps
      - not reached before the stop
+   * - detailed route (6_3_route), 7 threads
+     - 0 violations after 1 h 45 min (25,916, 4,565, 3,352, 88, 13, 13 and
+       0 after its seven iterations), 920,103 um, 889,193 vias, peak
+       33.3 GB
+     - 25,318 after the first iteration when stopped
+   * - clock stage (6_4_clock)
+     - sinks at 631.9 to 774.7 ps at SS before, 48 clock cells swapped,
+       partition pins brought to 392.0 to 393.1 ps; WNS -37.3 ps, hold
+       +14.3 ps
+     - 
+   * - threshold-voltage setup step (6_5_vt_setup)
+     - -37.3 ps to +3.3 ps in three rounds (468 cells), shift ports -68.7 ps
+       to +25.0 ps (54 cells)
+     - 
 
 The engine's stages up to its clock tree repeated ``release-3``'s figures.
 Its global route did not: the router came to another result (WNS
@@ -128,5 +142,18 @@ the same guides:
 
 The five worst nets are driven by BUFx12f already, so no resize reaches
 them. The trial is not part of the flow, and the
-run went on with the routes as they were; the in-place clock stage after
-the detailed route (6_4_clock) is the flow's answer to late branches.
+run went on with the routes as they were.
+
+After the detailed route, the in-place clock stage (6_4_clock) moved the
+late branches' cells to the fast flavour, and the skew check on its
+database with the route's extracted wires passes at both corners::
+
+    skew: SS arrivals 644.5 to 734.7 ps, median 684.2 ps, over 17507 sinks
+    PASS clock skew: SS spread 90.2 ps over 17507 sinks, limit 100 ps
+    skew: FF arrivals 391.0 to 447.0 ps, median 414.4 ps, over 17507 sinks
+    PASS clock skew: FF spread 56.0 ps over 17507 sinks, limit 100 ps
+
+The latest sink at SS is now a stash register of the hash
+(``u_hash.u_stash.values[912]``). This is the engine's own spread on the
+clock stage's database, read by hand; the skew through the hierarchy is
+judged by flat timing on the final databases, which has not run.
