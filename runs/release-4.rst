@@ -157,3 +157,56 @@ The latest sink at SS is now a stash register of the hash
 (``u_hash.u_stash.values[912]``). This is the engine's own spread on the
 clock stage's database, read by hand; the skew through the hierarchy is
 judged by flat timing on the final databases, which has not run.
+
+The engine's last stages
+------------------------
+
+The clock-branch stages (6_5_vt_clock, 6_5_vt_clock_hold) moved no clock
+cell. The threshold-voltage stages ended at setup +3.3 ps at SS in
+``func`` and +26.2 ps in ``shift``, hold +5.0 ps at FF, with 521 cells
+faster for setup and 143 slower for hold; the grid stage, the final
+database (15:00) and the GDS followed, and the engine's sign-off started
+at about 15:10.
+
+Own checks on the final databases
+---------------------------------
+
+Flat timing through the hierarchy and the skew check ran by hand
+(``make flat-timing skew``) beside the engine's sign-off, on the final
+databases of both levels. Both pass, and the engine's clock, which failed
+the skew limit at SS in ``release-1`` (141.9 ps), meets it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``release-4``
+     - ``release-1``
+   * - flat setup at SS (``func`` and ``bist`` / ``shift``)
+     - +4.3 ps / +22.1 ps, crossings +23.7 ps
+     - +3.2 ps / +24.0 ps, crossings +19.3 ps
+   * - flat hold (SS / FF)
+     - +16.7 ps / +4.8 ps, crossings +60.8 ps / +4.8 ps
+     - +3.5 ps at FF, crossings +18.7 ps
+   * - skew through the hierarchy (SS / FF)
+     - 93.3 ps / 68.2 ps
+     - 141.9 ps / 100.0 ps
+   * - engine's own sinks (SS / FF)
+     - 90.2 ps / 56.0 ps
+     - 141.9 ps / 100.0 ps
+   * - partition's sinks (SS / FF)
+     - 64.4 ps / 40.8 ps
+     - 69.8 ps / 54.3 ps
+
+::
+
+    PASS flat timing: SS func, shift, bist, setup and hold slack at least 0 and skew within its limits
+    PASS flat timing: FF func, shift, bist, setup and hold slack at least 0 and skew within its limits
+    PASS clock skew: SS spread 64.4 ps over 4620 sinks, limit 80 ps
+    PASS clock skew: SS spread 90.2 ps over 17507 sinks, limit 100 ps
+    PASS clock skew: FF spread 40.8 ps over 4620 sinks, limit 80 ps
+    PASS clock skew: FF spread 56.0 ps over 17507 sinks, limit 100 ps
+
+Scan shift, BIST through the TAP, the engine's own IR check, the SLVT
+share and the layout checks had not run when this was written, and
+neither had the hand-off views.
