@@ -6,7 +6,7 @@ Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator,
 
 ## Status
 
-**The RTL has changed since its last layout, so the engine is not signed off on the current RTL.** Six defects seen at the ports were mended after release 1.0, each with a test that failed before the mend and passes after it: a partition table write lost to a reset, a dictionary cancelled during a table load, the last page when all three page registers are full, a cancelled dictionary's unrecorded count, BIST_STATUS after a TAP reset released near a TCK edge, and the fail map after a BIST request re-armed during a run ([runs/release-3.rst](runs/release-3.rst)). The layout of both levels on the mended RTL is run `release-4` ([runs/release-4.rst](runs/release-4.rst)), from an empty build folder on the flow of commit `28fefa8` (the run `release-3` before it was lost with its machine during the engine's detailed route). **The partition on the mended RTL has SIGNOFF PASS** (29 passed; setup +5.72 ps in `func` and +5.08 ps in `shift` at SS, hold +8.65 ps at FF, IR 0.344%, 53.37 mW; `release-4`, the same figures as `release-3`). The engine had passed its clock tree, its global route without overflow, its timing rounds (WNS -12.8 ps, hold +10.0 ps) and its electrical stage, and was in its detailed route when this was written; its sign-off, the own checks and the hand-off views have not run on the mended RTL. The skew of its clock on the routes that detailed routing starts from reads 125.0 ps at SS against the 100 ps limit (57.4 ps after the tree), from detoured clock nets of the accumulator's gated branches, as in `release-1`; the in-place clock stage after the detailed route has yet to act on it. The figures below are `release-1`'s, on the RTL before the mends.
+**The RTL has changed since its last layout, so the engine is not signed off on the current RTL.** Six defects seen at the ports were mended after release 1.0, each with a test that failed before the mend and passes after it: a partition table write lost to a reset, a dictionary cancelled during a table load, the last page when all three page registers are full, a cancelled dictionary's unrecorded count, BIST_STATUS after a TAP reset released near a TCK edge, and the fail map after a BIST request re-armed during a run ([runs/release-3.rst](runs/release-3.rst)). The layout of both levels on the mended RTL is run `release-4` ([runs/release-4.rst](runs/release-4.rst)), from an empty build folder on the flow of commit `28fefa8` (the run `release-3` before it was lost with its machine during the engine's detailed route). **The partition on the mended RTL has SIGNOFF PASS** (29 passed; setup +5.72 ps in `func` and +5.08 ps in `shift` at SS, hold +8.65 ps at FF, IR 0.344%, 53.37 mW; `release-4`, the same figures as `release-3`). The engine reached its final database and GDS with 0 router violations, setup +3.3 ps at SS and hold +5.0 ps at FF in the flow's own sessions, and its sign-off was running when this was written. On the final databases of both levels, flat timing through the hierarchy passes (setup +4.3 ps at SS, hold +4.8 ps at FF) and **the engine's clock meets the skew limit** (own sinks 90.2 ps at SS and 56.0 ps at FF, 93.3 ps and 68.2 ps through the hierarchy, against 141.9 ps at SS in `release-1`); the other own checks and the hand-off views have not run on the mended RTL. The skew and flat-timing rows of the pending list describe `release-1`. The figures below are `release-1`'s, on the RTL before the mends.
 
 **Release 1.0, on the RTL before the mends. The design is not signed off.** The release run `release-1` ([runs/release-1.rst](runs/release-1.rst)) is `make signoff` from an empty build folder, run in four starts over commits `3562430`, `d700792` and `7f37c4e`; every figure below comes from it unless a row names another run. The partition `dice_gather` has SIGNOFF PASS. The engine `dice_engine` is SIGNOFF OPEN on the sign-off command's two `tool:` rows only, and the project's own checks fail on the engine's clock skew at SS.
 
