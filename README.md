@@ -40,7 +40,7 @@ Closed: the specification, the RTL (frozen, and changed since only by the six me
 
 Open, with what each needs:
 - The engine's layout on the mended RTL (`release-4`): the rest of `make signoff` on its build folder, that is, the engine to GDS, its sign-off, the own checks and the hand-off views. Until then no engine figure in this file describes the current RTL.
-- The engine's clock skew at SS. Twelve accumulator registers behind clock gate `_72547_` are clocked 42 ps after the limit allows, because two clock nets on their path come out of the release run's global route longer than on `b8` (33.7 fF against 23.1 fF into leaf `clkbuf_leaf_8`, and 155.7 ps against 78.2 ps of slew at the gate's output). Every cell of their branch is already at SLVT. A routing ECO on the two nets met the limit (70.2 ps at SS, 44.4 ps at FF, run `release-2` ([runs/release-2.rst](runs/release-2.rst)) on commit `f8efb04`), and its engine sign-off is SIGNOFF OPEN on the same two `tool:` rows with every own check passing (skew through the hierarchy 87.1 ps at SS), but its detailed route stopped on a scan enable pin without an access point, lost the routed wires and ended a full route at 26 router violations, eleven of them shorts on the repaired clock net itself that the sign-off's sampled windows do not reach, so the flow keeps `release-1`'s route and the ECO is not part of it.
+- The engine's clock skew margin. On `release-4` the engine's own sinks spread 90.2 ps at SS against 100 ps only after the in-place clock stage: on the global routes that the detailed route starts from they read 125.0 ps (57.4 ps after the tree), because the global route takes some of the accumulator's gated clock nets round detours of up to three times their placed length. On `release-1` the same cause set 141.9 ps at SS. A routing fix at the global route was tried outside the flow (`egrtclock-1`): resized drivers' nets came back about half as long, but the worst nets' drivers cannot be resized and the incremental route did not see the other nets' demand. The release-2 clock-net ECO after detailed routing is not part of the flow.
 - The sign-off command's engine IR and M4.W.3 checks are faulty (the `tool:` rows in the pending list); the project's own IR check and the partition's own DRC run stand in. Until the command passes them, the engine is not signed off, and `signoff run --release` was not run.
 - The clock-branch stage's guards are weaker than its comments say (design review I1 to I3): it sums the other endpoints' setup loss, and its hold step runs after the ECO's own hold step.
 - The electrical stage routes its own edits and repair buffers globally without the kept routes' demand, because the routes load before the incremental route opens; loading them inside it stopped the first hold repair on a router fault (`eelec-5`, design review H2).
