@@ -207,6 +207,25 @@ the skew limit at SS in ``release-1`` (141.9 ps), meets it:
     PASS clock skew: FF spread 40.8 ps over 4620 sinks, limit 80 ps
     PASS clock skew: FF spread 56.0 ps over 17507 sinks, limit 100 ps
 
-Scan shift, BIST through the TAP, the engine's own IR check, the SLVT
-share and the layout checks had not run when this was written, and
-neither had the hand-off views.
+The engine's own IR check (``make engine-ir-own``), which stands in for
+the sign-off command's ``tool:`` row, passes as in ``release-1``::
+
+    PASS engine_ir: VDD worst 1.722% against 1.8% (vias feed)
+    PASS engine_ir: VSS worst 1.767% against 1.8% (vias feed)
+
+Scan shift, BIST through the TAP, the SLVT share and the layout checks had
+not run when this was written, and neither had the hand-off views.
+
+The engine's sign-off
+---------------------
+
+The engine's sign-off had passed every check that had finished by 15:37
+(among them slack 63 of 63, clocks 24 of 24, electrical, crossings, lvs,
+power, gatesim 24 of 24 and bench 16 of 16). Its ir check is open on the
+``tool:`` row of the pending list, with the same cause and nearly the same
+figures as before (2.018% on VDD and 2.403% on VSS, against 2.031% and
+2.414% on ``release-1``)::
+
+    OPEN  ir           0 of 2 items passed, 1364 s
+            fail drop/VDD: 2.0179 % (at most 1.8), 14.1 mV at g_gather[3].u_gather (212.274, 337.918) [open: tool: ...]
+            fail drop/VSS: 2.4031 % (at most 1.8), 16.8 mV at g_gather[1].u_gather (212.274, 47.798) [open: tool: ...]
