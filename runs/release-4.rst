@@ -213,8 +213,16 @@ the sign-off command's ``tool:`` row, passes as in ``release-1``::
     PASS engine_ir: VDD worst 1.722% against 1.8% (vias feed)
     PASS engine_ir: VSS worst 1.767% against 1.8% (vias feed)
 
-Scan shift, BIST through the TAP, the SLVT share and the layout checks had
-not run when this was written, and neither had the hand-off views.
+The SLVT share and the layout checks (``make slvt-final layout``) pass::
+
+    PASS slvt_share: SLVT share 1.10% of 38895 cells, limit 28.00%
+    PASS slvt_share: SLVT share 4.49% of 81977 cells, limit 28.00%
+    PASS core utilization: 65.2% of a 12635 um2 core, 41066 instances counted
+    PASS outline aspect: 135.11 x 97.20 um, 1.390:1 against 1.4:1 within 0.05
+    PASS core utilization: 81.5% of a 108083 um2 core, 91428 instances counted
+
+Scan shift and BIST through the TAP were running when this was written,
+and the hand-off views had not run.
 
 The engine's sign-off
 ---------------------
