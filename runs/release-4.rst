@@ -221,18 +221,17 @@ The SLVT share and the layout checks (``make slvt-final layout``) pass::
     PASS outline aspect: 135.11 x 97.20 um, 1.390:1 against 1.4:1 within 0.05
     PASS core utilization: 81.5% of a 108083 um2 core, 91428 instances counted
 
-Scan shift passed at the partition (``PASS scan_shift: dice_gather, every
-chain returns its pattern at its length``); the engine's scan shift and
-BIST through the TAP were running when this was written, and the hand-off
-views had not run.
+Scan shift passes at both levels (``every chain returns its pattern at its
+length``, 51 s and 1,260 s). BIST through the TAP was running when this was
+written, and the hand-off views had not run.
 
 The engine's sign-off
 ---------------------
 
 The engine's sign-off had passed every check that had finished by 15:55
 (among them slack 63 of 63, clocks 24 of 24, electrical, crossings, lvs,
-power, gatesim 24 of 24, bench 16 of 16, rtl and routing); drc, mutants,
-exceptions, faults, levels and goals had not finished. Its ir check is open on the
+power, gatesim 24 of 24, bench 16 of 16, rtl, routing and mutants); drc,
+exceptions, faults, levels and goals had not finished at 16:03. Its ir check is open on the
 ``tool:`` row of the pending list, with the same cause and nearly the same
 figures as before (2.018% on VDD and 2.403% on VSS, against 2.031% and
 2.414% on ``release-1``)::
