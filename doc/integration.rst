@@ -11,16 +11,16 @@ power the block.
 
 Figures that will change with the next build name the run that made them.
 The engine's and the partition's figures come from the release run
-``release-1``, which built both levels from an empty build folder and ran
+``release-4``, which built both levels from an empty build folder and ran
 their sign-off, the own checks and the hand-off. The free M6 heights were
-measured in ``eintegration-1`` and read again from the GDS of ``release-1``
+measured in ``eintegration-1`` and read again from the GDS of ``release-4``
 with the same result.
 
 .. image:: img/dice_engine_floorplan.png
    :width: 800
    :alt: Engine floorplan from its GDS, with cell density, SRAMs, channels and M6 bands
 
-The picture is drawn from the GDS of the release engine (``release-1``) by
+The picture is drawn from the GDS of the release engine (``release-4``) by
 ``make engine-floorplan-image``. The M6 bands in it are the heights at
 which the GDS holds no M6 shape anywhere between the west and east edges.
 
@@ -63,14 +63,14 @@ south-west corner, and no pin stands on the north edge.
        ``in_last``
      - west, x = 0
      - M4
-     - y = 99.94 to 287.16
+     - y = 100.51 to 286.78
      - 517
    * - Egress
      - ``out_valid``, ``out_ready``, ``out_data[511:0]``,
        ``out_kind[1:0]``, ``out_last``
      - east, x = 279.936
      - M4
-     - y = 113.28 to 282.17
+     - y = 112.99 to 286.10
      - 517
    * - TAP
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
@@ -92,7 +92,7 @@ south-west corner, and no pin stands on the north edge.
      - x = 136.13 to 143.66
      - 78
 
-The spans are those of the abstract written in ``release-1``. The ingress
+The spans are those of the abstract written in ``release-4``. The ingress
 and egress pins are confined to the height between the partition rows (97.20
 to 288.90 um), and every south pin to the channel between the south
 partitions. Within those regions the pin placer orders the pins by their
@@ -142,7 +142,7 @@ y = 0.016 um) whose whole 32 nm wire lies inside the band, 1,011 in all, or
 about a third of the 1,519 M6 tracks of a row. The engine's GDS holds no M6
 shape at these heights over the full width of the die, and the free heights
 run 0.1 um beyond each band edge, up to the partition's straps
-(``eintegration-1``, and the GDS of ``release-1``).
+(``eintegration-1``, and the GDS of ``release-4``).
 
 Note that the engine's abstract blocks every layer that the engine uses over
 the whole outline, M6 included (see Views). Your router therefore sees no
@@ -207,13 +207,13 @@ Insertion delay
 The insertion delay is measured on the final database with its extracted
 wires, in one STA session per corner, with the functional constraints and
 their derates and with propagated clocks (``make insertion-delay`` in
-``release-1``). The mean is taken midway between the early and late arrival
+``release-4``). The mean is taken midway between the early and late arrival
 at each of the engine's 17,498 ``core_clk`` flip-flops. It is the point from
-which the port budgets count, and release-1's sign-off of the engine reports
+which the port budgets count, and release-4's sign-off of the engine reports
 the same mean. The range runs from the earliest early arrival to the latest
 late arrival. The partitions' registers are timed through their Liberty
-views, which add a clock tree path of 256.2 to 339.2 ps at SS, 197.4 to
-261.4 ps at TT and 162.6 to 221.3 ps at FF to the arrival at the partition's
+views, which add a clock tree path of 257.6 to 326.7 ps at SS, 194.5 to
+245.9 ps at TT and 158.4 to 202.1 ps at FF to the arrival at the partition's
 pin.
 
 .. list-table::
@@ -224,40 +224,38 @@ pin.
      - TT
      - FF
    * - ``core_clk`` mean at the engine's flip-flops
-     - 640.8
-     - 480.5
-     - 390.9
+     - 636.7
+     - 477.0
+     - 387.5
    * - ``core_clk`` range at the engine's flip-flops
-     - 568.5 to 796.5
-     - 425.6 to 602.1
-     - 345.7 to 496.2
+     - 560.1 to 734.8
+     - 419.1 to 548.7
+     - 339.9 to 447.0
    * - ``core_clk`` at the partitions' clock pins
-     - 327.9 to 382.1
-     - 246.3 to 288.4
-     - 201.4 to 238.0
+     - 337.8 to 393.2
+     - 253.1 to 297.7
+     - 205.6 to 246.0
    * - ``core_clk`` at the partitions' registers, through their views
-     - 584.1 to 721.2
-     - 443.7 to 549.8
-     - 364.1 to 459.3
+     - 595.4 to 719.8
+     - 447.7 to 543.7
+     - 364.0 to 448.1
    * - ``core_clk`` at the nine engine SRAMs
-     - 566.5 to 676.1
-     - 424.0 to 508.3
-     - 344.8 to 414.3
+     - 557.7 to 671.6
+     - 418.0 to 500.2
+     - 340.3 to 407.1
    * - ``tck`` mean at the 112 TCK-side registers
-     - 425.9
-     - 324.1
-     - 267.0
+     - 377.7
+     - 283.5
+     - 230.3
    * - ``tck`` range
-     - 293.2 to 491.1
-     - 226.7 to 372.0
-     - 190.4 to 305.1
+     - 237.8 to 442.8
+     - 180.9 to 331.2
+     - 149.8 to 268.0
 
 Six of the TCK-side registers sit behind a clock inverter and take the
 falling edge of ``tck``. Their delay counts from that edge. The late end of
-the engine's range is set by twelve registers of the remap accumulator
-(``u_remap.accumulator[48:59]``) behind clock gate ``_72547_``, whose branch
-is routed longer than in the earlier build ``b8`` (see Estimates and open
-items).
+the engine's range is set by a stash register of the hash
+(``u_hash.u_stash.values[912]``).
 
 Because the budgets count from the mean arrival, the fabric router's
 registers must be clocked at the same time as the engine's mean register.
@@ -341,8 +339,8 @@ timed into 2 fF on ``in_ready``, 4 fF on the egress outputs and 10 fF on
 the reset on ``in_ready`` and ``out_valid`` and by ``test_mode`` on
 ``scan_out``. In ``func`` and ``bist`` you hold ``test_mode``, ``scan_en``
 and ``scan_in`` at 0, which is how the constraints time those modes. At the
-ports, release-1's sign-off of the engine measures +253.4 ps of output
-setup slack at SS and +48.9 ps of output hold slack at FF.
+ports, release-4's sign-off of the engine measures +269.7 ps of output
+setup slack at SS and +25.3 ps of output hold slack at FF.
 
 Resets
 ------
@@ -425,7 +423,7 @@ request. You write 0 to BIST_CTRL and send a configuration packet to resume.
 On the final netlists a run through the TAP was done after 25,248 core cycles
 with a clear fail map, and with one bit stuck in every bank, in the remap
 buffer or in bank 5 of partition 2 alone the fail map named exactly those
-macros (``release-1``).
+macros (``release-4``).
 
 Scan
 ----
@@ -453,7 +451,7 @@ after a scan test you apply both resets at their minimum lengths.
 The partitions' chains reach the partition from ``scan_in`` and leave it
 through the gate that forces ``scan_out`` to 0, with buffers but no engine
 flip-flop between. A full load takes 2,916 shift cycles (29.2 us). All 38
-chains shifted through on the final netlists (``release-1``).
+chains shifted through on the final netlists (``release-4``).
 
 Power
 -----
@@ -483,29 +481,29 @@ budget, and the engine's analysis holds the landings at the ideal supply.
      - Value
      - Run
    * - Power at the virus vector, TT
-     - 283.0 mW, of which 53.65 mW in each partition and 68.4 mW in the
+     - 282.0 mW, of which 53.37 mW in each partition and 68.49 mW in the
        engine's own cells
-     - ``release-1``
+     - ``release-4``
    * - Current per rail at 0.7 V
-     - 404 mA (505 mA at 1.25 times the power)
-     - ``release-1``
+     - 403 mA (504 mA at 1.25 times the power)
+     - ``release-4``
    * - Mean current per bump at the virus vector
-     - 23.8 mA per VDD bump, 22.5 mA per VSS bump
-     - ``release-1``
+     - 23.7 mA per VDD bump, 22.4 mA per VSS bump
+     - ``release-4``
    * - Power density
      - 2.6 W/mm2
-     - ``release-1``
+     - ``release-4``
    * - Static drop of the engine's grid, limit 1.8%
-     - 1.725% VDD, 1.767% VSS by the project's own check, worst at
+     - 1.722% VDD, 1.767% VSS by the project's own check, worst at
        partition 1's south-east corner (275.0, 2.0) um; the command reads
-       2.03% and 2.414% (a fault of the command)
-     - ``release-1``
+       2.018% and 2.403% (a fault of the command)
+     - ``release-4``
    * - Static drop of a partition's grid, limit 0.6%
-     - 0.567% VDD, 0.541% VSS
-     - ``release-1``
+     - 0.344% VDD, 0.306% VSS
+     - ``release-4``
 
-Both drops are within their shares, so the sum (2.29% on VDD and 2.31% on
-VSS at the virus power) stays within the specification's limit.
+Both drops are within their shares, so their sum at the virus power (2.07%
+on each rail) stays within the specification's limit.
 
 Views and make targets
 ----------------------
@@ -547,10 +545,10 @@ Every target takes ``BUILD`` (default ``build``) and writes below it.
 
 The Liberty view was timed against flat timing of the whole hierarchy at
 the engine's ports, with the engine's own ``func`` constraints around both
-(``make view-compare`` in ``release-1``). At SS the view reads every input
-but the two resets 3 to 31 ps worse for setup, and the outputs 0.1 to 9.0 ps
-better. The two inputs with the least setup slack keep positive slack in
-the view as well:
+(``make view-compare`` in ``release-4``). At SS the view reads every input
+but the two resets up to 21.3 ps worse for setup, and the outputs 0.0 to
+9.3 ps better. The two inputs with the least setup slack keep positive
+slack in the view as well:
 
 .. list-table::
    :header-rows: 1
@@ -559,13 +557,13 @@ the view as well:
      - Flat setup slack (ps)
      - View setup slack (ps)
    * - ``out_ready``
-     - +20.6
-     - +14.3
-   * - ``in_valid``
-     - +46.2
-     - +31.0
+     - +28.5
+     - +8.8
+   * - ``in_data[63]``
+     - +96.9
+     - +90.8
 
-At FF the view reads hold 5.3 to 14.1 ps better at the inputs and 11.5 to
+At FF the view reads hold 5.4 to 12.0 ps better at the inputs and 10.1 to
 19.1 ps better at the outputs, because its clock-to-output arc follows the
 late path with the late derate, so keep that much hold margin on paths out
 of the engine. The engine reads its own partitions' views the same way and
@@ -599,7 +597,7 @@ The following rest on estimates.
   the slack of those paths and the macros' clock-to-output (about 240 ps)
   are estimates.
 * SRAM power comes from the same typical views. The eight banks of a
-  partition draw 25.0 mW at the virus vector (``release-1``), about 3.1 mW
+  partition draw 25.0 mW at the virus vector (``release-4``), about 3.1 mW
   a bank against the 2 mW of a bank read every cycle in the Specification
   (Memories). The power, the currents and the drops above are therefore
   estimates.
@@ -607,20 +605,14 @@ The following rest on estimates.
   power is left out.
 * The SRAMs have no layout, so DRC and LVS take them as their LEF pins.
 
-The engine is not signed off. In ``release-1`` the partition has SIGNOFF
+The engine is not signed off. In ``release-4`` the partition has SIGNOFF
 PASS. On the engine every check of the sign-off command passes, with setup
-+3.16 ps at SS and hold +5.05 ps at FF, except ir and drc, whose figures are
-faults of the command. The project's own IR check reads 1.725% of VDD and
-1.767% of VSS, within the engine's 1.8% share. Flat timing through the
-hierarchy meets setup and hold in every mode, with setup of +3.2 ps at SS,
-hold of +3.5 ps at FF, and +19.3 ps of setup and +18.7 ps of hold at the
-crossings. Scan, BIST and the stuck-bit cases pass.
-
-The clock skew of the release engine fails at SS. The twelve accumulator
-registers behind ``_72547_`` are clocked at up to 796.5 ps, which spreads
-the engine's own sinks, and the sinks of the whole hierarchy, over 141.9 ps
-against the limit of 100 ps. At FF the spread is 100.0 ps. Two clock nets on
-their path are routed longer than in the earlier build ``b8``, whose own
-sinks spread 77.6 ps at SS (``own-14``), and the routing ECO that they need
-has not been run. The skew and the two faults of the command are listed with
-their figures in ``signoff/pending``.
++3.35 ps at SS and hold +5.00 ps at FF, except ir and drc, whose figures are
+faults of the command. The project's own IR check reads 1.722% of VDD and
+1.767% of VSS, within the engine's 1.8% share, and the partition's own
+sign-off judges the SRAM pads that the engine's drc check misreads. Flat
+timing through the hierarchy meets setup and hold in every mode, with setup
+of +4.3 ps at SS, hold of +4.8 ps at FF, and +23.7 ps of setup and +4.8 ps
+of hold at the crossings. The clock skew through the hierarchy is 93.3 ps
+at SS and 68.2 ps at FF against 100 ps. Scan, BIST and the stuck-bit cases
+pass.

@@ -101,18 +101,18 @@ Worst drop of each rail
      - injection columns of partitions 3 and 1
      - as the line above
    * - Partition VDD, VSS
-     - ``release-1``
-     - **0.567%**, **0.541%**
-     - (99.9, 46.2) and (101.4, 45.9) um
+     - ``release-4``
+     - **0.344%**, **0.306%**
+     - (65.4, 45.6) and (65.4, 45.9) um
      - as ``signoff-17``
    * - Engine VDD, VSS, own check
-     - ``release-1``
-     - **1.725%**, **1.767%**
-     - partition 1's south-east corner (275.0, 2.0) and (274.7, 1.6) um
+     - ``release-4``
+     - **1.722%**, **1.767%**
+     - partition 1's south-east corner (275.0, 2.0) and (276.1, 1.6) um
      - as ``own-11``
    * - Engine VDD, VSS, the command's figure
-     - ``release-1``
-     - 2.03%, 2.414%
+     - ``release-4``
+     - 2.018%, 2.403%
      - injection columns of partitions 3 and 1, (212.3, 337.9) and
        (212.3, 47.8) um
      - as the line above
@@ -122,7 +122,7 @@ figure, because the command feeds each partition's whole current at the
 midpoints of its 18 M6 pin shapes, tied to one node, while the engine lands
 882 via arrays on each rail's pins of each partition (pending row
 ``dice_engine:ir``, runs ``ir-2`` and ``ir-3``). The own check draws each
-partition's current at its 1,008 pin vias, as the partition's own run draws
+partition's current at its 1,278 pin vias, as the partition's own run draws
 it.
 
 What fixed each hot spot
@@ -202,13 +202,13 @@ piece that it hands to VDD at the corners to its VDD neighbour, which makes
 .. image:: img/ir/dice_engine_own_VDD_own11.png
 .. image:: img/ir/dice_engine_own_VSS_own11.png
 
-The release run ``release-1``, the command's tables of the partition and of
+The release run ``release-4``, the command's tables of the partition and of
 the engine (``make ir-maps``), VDD and VSS, on the same scales:
 
-.. image:: img/ir/dice_gather_virus_VDD_release1.png
-.. image:: img/ir/dice_gather_virus_VSS_release1.png
-.. image:: img/ir/dice_engine_virus_VDD_release1.png
-.. image:: img/ir/dice_engine_virus_VSS_release1.png
+.. image:: img/ir/dice_gather_virus_VDD_release4.png
+.. image:: img/ir/dice_gather_virus_VSS_release4.png
+.. image:: img/ir/dice_engine_virus_VDD_release4.png
+.. image:: img/ir/dice_engine_virus_VSS_release4.png
 
 The first engine maps at virus power (``signoff-5``) were drawn on their own
 scale and their tables are no longer kept.
@@ -216,11 +216,11 @@ scale and their tables are no longer kept.
 Open
 ----
 
-The release run ``release-1`` meets both shares. Its engine, which has the
-grid of the engine build ``b4``, reads 1.725% on VDD and 1.767% on VSS by
-the own check, and its partition reads 0.567% and 0.541% in its sign-off.
-Together they take 2.29% and 2.31% of the 2.4% total at the virus power. The
-release run reads the same worst drops at the same places as ``own-11`` and
-``signoff-17``, so the own check's maps of ``own-11`` above stand for its
-own check. The command's
-own engine figure (2.03% and 2.414% in ``release-1``) stays a ``tool:`` row.
+The release run ``release-4`` meets both shares. Its engine, which has the
+grid of the engine build ``b4``, reads 1.722% on VDD and 1.767% on VSS by
+the own check, and its partition reads 0.344% and 0.306% in its sign-off.
+Together they take 2.07% of the 2.4% total on each rail at the virus power. The release
+engine's own check reads nearly the same worst drops as ``own-11``, at the
+same corner of partition 1, so the own check's maps of ``own-11`` above
+stand for its own check. The command's own engine figure (2.018% and 2.403%
+in ``release-4``) stays a ``tool:`` row.

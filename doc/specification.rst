@@ -73,10 +73,10 @@ Units
      - Request port, same-word combining, request crossbar, eight bank
        queues, eight banks, return crossbar, reorder window, response port
 
-Synthesis at full size gives the sizes below (run ``synth-4``, the flow's
-own synthesis of commit ``6f7ea5f``), and the synthesis of the release run
-``release-1`` gives the same. The engine's figures are its own logic,
-without the four partitions and the nine SRAM macros.
+Synthesis at full size gives the sizes below (the flow's own synthesis in
+the release run ``release-4``). The partition's figures leave out its eight
+SRAM banks, and the engine's are its own logic, without the four partitions
+and the nine SRAM macros.
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +88,17 @@ without the four partitions and the nine SRAM macros.
      - Inferred clock gates
      - Cell area (um2)
    * - ``dice_gather``
-     - 30,144
-     - 26,881
+     - 30,360
+     - 27,040
      - 4,612
      - 86
-     - 4,005
+     - 4,023
    * - ``dice_engine``, own logic
-     - 48,037
-     - 45,336
+     - 47,975
+     - 45,316
      - 17,610
      - 170
-     - 8,104
+     - 8,098
 
 The plan estimated 21,000 cells for the partition and about 22,000 for the
 engine's own logic, against the specification's estimate of 18,000. The
@@ -704,7 +704,7 @@ logic, 38 in all. Chains 0 to 5 are the engine's, and chains ``6 + 8p`` to
 at most one flip-flop. The chains are stitched by location. In the release
 run the eight chains of a partition hold 576 or 577 of its 4,612
 flip-flops each, and the engine's six hold 2,915 or 2,916
-(``release-1``).
+(``release-4``).
 
 You shift at 100 MHz with ``test_mode`` at 1, hold ``core_rst_n`` at 1 and
 ``trst_n`` at 0, and use ``scan_en`` to select shift or capture. Capture is

@@ -155,8 +155,8 @@ database with the route's extracted wires passes at both corners::
 
 The latest sink at SS is now a stash register of the hash
 (``u_hash.u_stash.values[912]``). This is the engine's own spread on the
-clock stage's database, read by hand; the skew through the hierarchy is
-judged by flat timing on the final databases, which has not run.
+clock stage's database, read by hand; the final databases' figures follow
+below.
 
 The engine's last stages
 ------------------------
@@ -222,20 +222,85 @@ The SLVT share and the layout checks (``make slvt-final layout``) pass::
     PASS core utilization: 81.5% of a 108083 um2 core, 91428 instances counted
 
 Scan shift passes at both levels (``every chain returns its pattern at its
-length``, 51 s and 1,260 s). BIST through the TAP was running when this was
-written, and the hand-off views had not run.
+length``, 51 s and 1,260 s). BIST through the TAP on the final netlists
+(``make bist-tap bist-tap-fault``) is done after 23 status reads and 25,248
+cycles with a clear fail map, and each of the three stuck-bit cases (every
+bank, the remap buffer, bank 5 of partition 2) fails the check and names
+exactly its macros. The four-state reset check (``make xprop``) passes at
+both levels::
+
+    PASS bist_tap: done 1 after 23 status reads and 25248 cycles, fail map 00000000000 (184 s)
+    fault: 0 of 3 cases missed
+    XPROP PASS
 
 The engine's sign-off
 ---------------------
 
-The engine's sign-off had passed every check that had finished by 15:55
-(among them slack 63 of 63, clocks 24 of 24, electrical, crossings, lvs,
-power, gatesim 24 of 24, bench 16 of 16, rtl, routing and mutants); drc,
-exceptions, faults, levels and goals had not finished at 16:03. Its ir check is open on the
-``tool:`` row of the pending list, with the same cause and nearly the same
-figures as before (2.018% on VDD and 2.403% on VSS, against 2.031% and
-2.414% on ``release-1``)::
+The engine's first sign-off on the final database was stopped with its
+session at 16:05, after every check but drc, faults, levels and goals had
+ended (all passed but ir). ``make signoff-engine THREADS=8`` on the same
+folder ran it again in full from 16:49 to 17:30. The engine is SIGNOFF OPEN
+on the two ``tool:`` rows of the pending list only::
 
-    OPEN  ir           0 of 2 items passed, 1364 s
+    PASS  slack        63 of 63 items passed, 517 s
+    OPEN  ir           0 of 2 items passed, 1490 s
             fail drop/VDD: 2.0179 % (at most 1.8), 14.1 mV at g_gather[3].u_gather (212.274, 337.918) [open: tool: ...]
             fail drop/VSS: 2.4031 % (at most 1.8), 16.8 mV at g_gather[1].u_gather (212.274, 47.798) [open: tool: ...]
+    OPEN  drc          3 of 4 items passed, 2564 s
+            fail rule/M4.W.3: 951 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+    SIGNOFF OPEN dice_engine (not signed off): 27 passed; open: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release-4``
+     - ``release-1``
+   * - setup at SS (``func`` and ``bist`` / ``shift``)
+     - +3.35 ps / +26.2 ps
+     - +3.16 ps / +26.7 ps
+   * - hold at FF
+     - +5.00 ps
+     - +5.05 ps
+   * - power at the virus vector
+     - 281.97 mW
+     - 282.96 mW
+   * - wire length
+     - 920,103 um
+     - 907,453 um
+   * - ir, the command (VDD / VSS)
+     - 2.018% / 2.403%
+     - 2.031% / 2.414%
+   * - drc, M4.W.3 markers
+     - 951
+     - 1,011
+
+Both open items have the same causes as before. The 951 M4.W.3 markers
+all lie inside the outlines of ``g_gather[1]`` bank 5 and ``g_gather[2]``
+banks 4 to 6, the banks that the check's 219 windows reach, where the
+partition's SRAMs have no layout at this level and their M4 landing pads
+read as lone shapes (138, 241, 312 and 260 markers; the count read by
+mapping each marker into its partition's bank outlines). The partition's
+own sign-off, which judges the same pads with the SRAMs' pins, passes drc.
+The command's ir figure moved with the partitions' power (53.37 mW each
+against 51.0 mW), and the project's own engine IR check passes.
+
+Hand-off
+--------
+
+``make -k handoff THREADS=4`` wrote the views of both levels and the
+figures of the integration notes. Its first start ran while the sign-off
+had emptied its folder, so the two IR targets that read the sign-off's
+tables failed; the second start after the ir check had ended wrote them.
+The Integration and Power documents, the pictures and the IR maps now
+carry ``release-4``'s figures.
+
+What stays open
+---------------
+
+* The engine's skew margin at SS is 9.8 ps and comes from the clock stage
+  after the detailed route; on the global routes it reads 125.0 ps.
+* The engine's global route did not repeat ``release-3``'s at another
+  thread count, so the engine repeats only at ``THREADS=7``.
+* ``signoff run --release`` was not run on the engine, whose two ``tool:``
+  rows stay open.
