@@ -295,6 +295,19 @@ tables failed; the second start after the ir check had ended wrote them.
 The Integration and Power documents, the pictures and the IR maps now
 carry ``release-4``'s figures.
 
+Release bars of the partition
+-----------------------------
+
+``signoff run --release`` on the partition (its own ``--out``, 8 threads)
+passes the release bars, with the recorded figures compared against
+``runs/signoff.csv``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dice_gather: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``.ci/run`` in a fresh clone of ``160744c`` with an empty ``HOME`` passed
+20 of 20 steps in 870 s.
+
 What stays open
 ---------------
 
@@ -303,4 +316,4 @@ What stays open
 * The engine's global route did not repeat ``release-3``'s at another
   thread count, so the engine repeats only at ``THREADS=7``.
 * ``signoff run --release`` was not run on the engine, whose two ``tool:``
-  rows stay open.
+  rows stay open, so it cannot pass the release bars.

@@ -6,7 +6,7 @@ Dahlgren-DICE is the dictionary re-encode engine of a columnar scan accelerator,
 
 ## Status
 
-**The design is not signed off.** Both levels were laid out again on the mended RTL in run `release-4` ([runs/release-4.rst](runs/release-4.rst)), from an empty build folder on the flow and RTL of commit `28fefa8`, and every figure below comes from it. The partition `dice_gather` has **SIGNOFF PASS** (29 checks passed). The engine `dice_engine` is **SIGNOFF OPEN** with 27 checks passed and only ir and drc open, on the sign-off command's two `tool:` rows, where the project's own engine IR check and the partition's own sign-off stand in. Every own check passes on the final databases of both levels, and the hand-off views are written. Six defects seen at the ports were mended after release 1.0, each with a test that failed before the mend and passes after it: a partition table write lost to a reset, a dictionary cancelled during a table load, the last page when all three page registers are full, a cancelled dictionary's unrecorded count, BIST_STATUS after a TAP reset released near a TCK edge, and the fail map after a BIST request re-armed during a run ([runs/release-3.rst](runs/release-3.rst)).
+**The design is not signed off.** Both levels were laid out again on the mended RTL in run `release-4` ([runs/release-4.rst](runs/release-4.rst)), from an empty build folder on the flow and RTL of commit `28fefa8`, and every figure below comes from it. The partition `dice_gather` has **SIGNOFF PASS** (29 checks passed), and passes `signoff run --release` too (30 passed, its recorded figures compared). The engine `dice_engine` is **SIGNOFF OPEN** with 27 checks passed and only ir and drc open, on the sign-off command's two `tool:` rows, where the project's own engine IR check and the partition's own sign-off stand in. Every own check passes on the final databases of both levels, and the hand-off views are written. Six defects seen at the ports were mended after release 1.0, each with a test that failed before the mend and passes after it: a partition table write lost to a reset, a dictionary cancelled during a table load, the last page when all three page registers are full, a cancelled dictionary's unrecorded count, BIST_STATUS after a TAP reset released near a TCK edge, and the fail map after a BIST request re-armed during a run ([runs/release-3.rst](runs/release-3.rst)).
 
 - Partition: **SIGNOFF PASS**. Setup +5.72 ps at SS in `func` and `bist` and +5.08 ps in `shift`, hold +8.65 ps at FF, no pin over its slew limit, IR 0.344% VDD and 0.306% VSS against 0.6%, 53.37 mW, routing, DRC and LVS clean.
 - Engine: **SIGNOFF OPEN**. Setup +3.35 ps at SS in `func` and `bist` and +26.2 ps in `shift`, hold +5.00 ps at FF, no pin over its slew or capacitance limit, and clocks, routing, LVS, levels and 23 more checks pass. The command reads an IR drop of 2.018% on VDD and 2.403% on VSS against 1.8% because it feeds each partition's current at one node, and 951 M4.W.3 markers, all on the partitions' SRAM landing pads, which it reads without the SRAMs' pins.
@@ -37,7 +37,7 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure and caus
 Closed: the specification, the RTL (frozen, and changed since release 1.0 only by the six mends above, each named by its failing test) with its testbenches, coverage and mutants, both syntheses, both levels to GDS from an empty build folder, the partition with SIGNOFF PASS, the engine with every check of the sign-off command passing but its two `tool:` rows, flat timing and clock skew through the hierarchy, scan, BIST and the stuck-bit cases on the final netlists, the hand-off views of both levels, the IR document with its maps ([doc/power.rst](doc/power.rst)) and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Open, with what each needs:
-- The sign-off command's engine IR and M4.W.3 checks are faulty (the `tool:` rows in the pending list); the project's own IR check and the partition's own sign-off stand in. Until the command passes them, the engine is not signed off, and `signoff run --release` fails on the engine.
+- The sign-off command's engine IR and M4.W.3 checks are faulty (the `tool:` rows in the pending list); the project's own IR check and the partition's own sign-off stand in. Until the command passes them, the engine is not signed off and cannot pass `signoff run --release`, which was not run on it.
 - The engine's clock skew margin is 9.8 ps at SS and comes only from the in-place clock stage after the detailed route. On the global routes that the detailed route starts from the engine's own sinks read 125.0 ps (57.4 ps after the tree), because the global route takes some of the accumulator's gated clock nets round detours of up to three times their placed length; on `release-1` the same cause set 141.9 ps at SS. A routing fix at the global route was tried outside the flow (`egrtclock-1`): resized drivers' nets came back about half as long, but the worst nets' drivers cannot be resized and the incremental route did not see the other nets' demand.
 - The engine's global route repeats only at the same thread count: at 7 threads on this machine it gave other figures than at 6 on the last (`release-3`), while the partition repeats at 6 and 12.
 - The clock-branch stage's guards are weaker than its comments say (design review I1 to I3): it sums the other endpoints' setup loss, and its hold step runs after the ECO's own hold step. It moved no cell in `release-4`.
