@@ -295,8 +295,8 @@ tables failed; the second start after the ir check had ended wrote them.
 The Integration and Power documents, the pictures and the IR maps now
 carry ``release-4``'s figures.
 
-Release bars of the partition
------------------------------
+Release bars
+------------
 
 ``signoff run --release`` on the partition (its own ``--out``, 8 threads)
 passes the release bars, with the recorded figures compared against
@@ -304,6 +304,16 @@ passes the release bars, with the recorded figures compared against
 
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS dice_gather: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+On the engine, ``signoff run --release`` (12 threads, its own ``--out``)
+fails on the same two items, since the release bars take no pending row,
+and passes every other check, the comparison of its 19 recorded figures
+included::
+
+    FAIL  ir           0 of 2 items passed, 914 s
+    FAIL  drc          3 of 4 items passed, 1761 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL dice_engine (not signed off): 28 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults
 
 ``.ci/run`` in a fresh clone of ``160744c`` with an empty ``HOME`` passed
 20 of 20 steps in 870 s.
@@ -315,5 +325,4 @@ What stays open
   after the detailed route; on the global routes it reads 125.0 ps.
 * The engine's global route did not repeat ``release-3``'s at another
   thread count, so the engine repeats only at ``THREADS=7``.
-* ``signoff run --release`` was not run on the engine, whose two ``tool:``
-  rows stay open, so it cannot pass the release bars.
+* The engine fails the release bars on its two ``tool:`` rows alone.

@@ -37,7 +37,7 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure and caus
 Closed: the specification, the RTL (frozen, and changed since release 1.0 only by the six mends above, each named by its failing test) with its testbenches, coverage and mutants, both syntheses, both levels to GDS from an empty build folder, the partition with SIGNOFF PASS, the engine with every check of the sign-off command passing but its two `tool:` rows, flat timing and clock skew through the hierarchy, scan, BIST and the stuck-bit cases on the final netlists, the hand-off views of both levels, the IR document with its maps ([doc/power.rst](doc/power.rst)) and the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 Open, with what each needs:
-- The sign-off command's engine IR and M4.W.3 checks are faulty (the `tool:` rows in the pending list); the project's own IR check and the partition's own sign-off stand in. Until the command passes them, the engine is not signed off and cannot pass `signoff run --release`, which was not run on it.
+- The sign-off command's engine IR and M4.W.3 checks are faulty (the `tool:` rows in the pending list); the project's own IR check and the partition's own sign-off stand in. Until the command passes them, the engine is not signed off, and `signoff run --release` fails on it on these two items alone (28 passed, its recorded figures compared).
 - The engine's clock skew margin is 9.8 ps at SS and comes only from the in-place clock stage after the detailed route. On the global routes that the detailed route starts from the engine's own sinks read 125.0 ps (57.4 ps after the tree), because the global route takes some of the accumulator's gated clock nets round detours of up to three times their placed length; on `release-1` the same cause set 141.9 ps at SS. A routing fix at the global route was tried outside the flow (`egrtclock-1`): resized drivers' nets came back about half as long, but the worst nets' drivers cannot be resized and the incremental route did not see the other nets' demand.
 - The engine's global route repeats only at the same thread count: at 7 threads on this machine it gave other figures than at 6 on the last (`release-3`), while the partition repeats at 6 and 12.
 - The clock-branch stage's guards are weaker than its comments say (design review I1 to I3): it sums the other endpoints' setup loss, and its hold step runs after the ECO's own hold step. It moved no cell in `release-4`.
