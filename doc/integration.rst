@@ -369,8 +369,8 @@ You bring an engine up as follows.
 #. Start ``core_clk`` and ``tck``, with ``test_mode`` and ``scan_en`` at 0.
 #. Assert ``core_rst_n`` and ``trst_n``, and hold each for its minimum
    length. They may be released in either order.
-#. Wait for ``in_ready``, which is 1 by the eighth rising edge after
-   ``core_rst_n`` rises, or the ninth when the synchroniser resolves late.
+#. Wait for ``in_ready``, which is 1 at the seventh rising edge after
+   ``core_rst_n`` rises, or the eighth when the synchroniser resolves late.
 #. Send a configuration packet. The ingress discards every other beat until
    then, and the first dictionary waits until the hash has cleared its value
    array (2,048 cycles).

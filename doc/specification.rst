@@ -408,13 +408,11 @@ of each beat in each state.
 
 Cancelling a dictionary drains it first. The ingress feeds the entries that
 it has already taken, waits until the expression unit and the hash are
-empty and any table load has ended, and then pulses ``cancel``. A cancel
-during a load would clear the entry count and free flag of the remap buffer
-that the load reads. That clears the stash, the in-flight
-list, the code counter, the remap accumulator and the partial egress page,
-and frees the configuration slot. Full pages that have already been sent
-stay sent, no page carries ``out_last``, and a status beat with the cancelled
-bit follows.
+empty and any table load has ended, and then pulses ``cancel``. That clears
+the stash, the in-flight list, the code counter, the remap accumulator and
+the partial egress page, and frees the configuration slot. Full pages that
+have already been sent stay sent, no page carries ``out_last``, and a status
+beat with the cancelled bit follows.
 
 The following rules settle the cases found in the second review.
 
